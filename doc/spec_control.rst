@@ -22,7 +22,7 @@ The top has one ``reset_sync`` per domain (``core_rst_n``, ``host_side_rst_n`` a
 
     datapath_rst_n = core_rst_n and (test_mode or not dp_hold)
 
-``dp_hold`` comes from a flop in the BIST controller, so the datapath reset is released synchronously to ``clk``. In test mode the bypassed reset pin alone drives it, because ``dp_hold`` is then just another scan flop. The register file, the core side of the register port and the BIST controller use ``core_rst_n``, so a BIST run leaves the registers alone.
+``dp_hold`` comes from a flop in the BIST controller. ``datapath_rst_n`` does not reach the datapath flops directly. It feeds six more ``reset_sync`` instances, one for each coder (``g_coder_reset[k]``), one for the coefficient side (ingress, distributor, pool and crossbar) and one for the rate side (slope unit, slope table, budget ingress, truncation engine and stream egress). Each of these asserts at once and releases two ``clk`` edges later, close to its own flops, so that the release only has to cross one coder or one side within a period. The layout builds a balanced buffer tree on each of their outputs. The datapath therefore leaves reset two cycles after ``core_rst_n`` and two cycles after ``dp_hold`` falls, which only lengthens the idle time around a BIST run. In test mode every bypass passes its pin, so the reset pin alone drives the datapath reset, because ``dp_hold`` is then just another scan flop. The register file, the core side of the register port and the BIST controller use ``core_rst_n``, so a BIST run leaves the registers alone.
 
 Register port
 -------------

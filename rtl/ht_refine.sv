@@ -156,9 +156,11 @@ module ht_refine (
       lagging         <= 1'b0;
     end else begin
       zero_plane_done <= 1'b0;
-      // Line-pair 2s+3 overwrites stripe s from column 0 on, so the quads
-      // are held while the pass trails the quads by eight.
-      lagging <= running && (stripe != 3'd7) && (written >= needed + 9'd8);
+      // Line-pair 2s+3 overwrites stripe s from column 0 on, 13 quads past
+      // the pass's need. The hold takes a cycle to register and the crossbar
+      // still delivers the reads in flight, up to six quads in all, so the
+      // quads are held once the pass trails them by four.
+      lagging <= running && (stripe != 3'd7) && (written >= needed + 9'd4);
       if (start) begin
         running  <= (plane != 4'd0);
         stripe   <= '0;

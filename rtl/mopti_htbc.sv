@@ -1,6 +1,6 @@
 // Mopti-HTBC top: HTJ2K block coder with rate-distortion truncation
 module mopti_htbc #(
-  parameter int NUM_CODERS = 4
+  parameter int NUM_CODERS = 2
 ) (
   input  logic         clk,
   input  logic         host_clk,
@@ -79,6 +79,36 @@ module mopti_htbc #(
   // alone resets it, so scan controls the datapath reset as well.
   assign datapath_rst_n = core_rst_n && (test_mode || !dp_hold);
 
+  // The datapath reset reaches about 69,000 flops across the die, more than a
+  // clock period of buffers, so each coder and each side of the datapath gets
+  // its own release stage near its flops. Assertion stays immediate.
+  logic                  coef_side_rst_n;
+  logic                  rate_side_rst_n;
+  logic [NUM_CODERS-1:0] coder_rst_n;
+
+  reset_sync u_coef_side_reset (
+    .clk(clk),
+    .rst_n_in(datapath_rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(coef_side_rst_n)
+  );
+
+  reset_sync u_rate_side_reset (
+    .clk(clk),
+    .rst_n_in(datapath_rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(rate_side_rst_n)
+  );
+
+  for (genvar coder = 0; coder < NUM_CODERS; coder++) begin : g_coder_reset
+    reset_sync u_reset (
+      .clk(clk),
+      .rst_n_in(datapath_rst_n),
+      .test_mode(test_mode),
+      .rst_n_out(coder_rst_n[coder])
+    );
+  end
+
   // Coefficient path
   logic                     enable;
   logic                     beat_valid;
@@ -112,7 +142,7 @@ module mopti_htbc #(
 
   coef_ingress u_coef_ingress (
     .clk(clk),
-    .rst_n(datapath_rst_n),
+    .rst_n(coef_side_rst_n),
     .enable(enable),
     .coef_valid(coef_valid),
     .coef_ready(coef_ready),
@@ -131,7 +161,7 @@ module mopti_htbc #(
     .NUM_CODERS(NUM_CODERS)
   ) u_coef_distributor (
     .clk(clk),
-    .rst_n(datapath_rst_n),
+    .rst_n(coef_side_rst_n),
     .beat_valid(beat_valid),
     .beat_ready(beat_ready),
     .beat_first(beat_first),
@@ -173,7 +203,7 @@ module mopti_htbc #(
 
   coef_pool u_coef_pool (
     .clk(clk),
-    .rst_n(datapath_rst_n),
+    .rst_n(coef_side_rst_n),
     .wr_valid(pool_wr_valid),
     .wr_half(pool_wr_half),
     .wr_addr(pool_wr_addr),
@@ -225,7 +255,7 @@ module mopti_htbc #(
     .NUM_CODERS(NUM_CODERS)
   ) u_coef_crossbar (
     .clk(clk),
-    .rst_n(datapath_rst_n),
+    .rst_n(coef_side_rst_n),
     .half_full(half_full),
     .half_release(half_release),
     .half_window(half_window),
@@ -252,7 +282,7 @@ module mopti_htbc #(
   for (genvar coder = 0; coder < NUM_CODERS; coder++) begin : g_coder
     ht_coder u_ht_coder (
       .clk(clk),
-      .rst_n(datapath_rst_n),
+      .rst_n(coder_rst_n[coder]),
       .block_start(block_start[coder]),
       .block_index(block_index[9*coder +: 9]),
       .block_window(block_window[2*coder +: 2]),
@@ -287,7 +317,7 @@ module mopti_htbc #(
     .NUM_CODERS(NUM_CODERS)
   ) u_stream_egress (
     .clk(clk),
-    .rst_n(datapath_rst_n),
+    .rst_n(rate_side_rst_n),
     .chunk_valid(chunk_valid),
     .chunk_ready(chunk_ready),
     .chunk_data(chunk_data),
@@ -329,7 +359,7 @@ module mopti_htbc #(
     .NUM_CODERS(NUM_CODERS)
   ) u_slope_unit (
     .clk(clk),
-    .rst_n(datapath_rst_n),
+    .rst_n(rate_side_rst_n),
     .result_valid(result_valid),
     .result_ready(result_ready),
     .result_index(result_index),
@@ -357,7 +387,7 @@ module mopti_htbc #(
 
   slope_table u_slope_table (
     .clk(clk),
-    .rst_n(datapath_rst_n),
+    .rst_n(rate_side_rst_n),
     .wr_en(slope_wr_en),
     .wr_buffer(slope_wr_buffer),
     .wr_index(slope_wr_index),
@@ -377,7 +407,7 @@ module mopti_htbc #(
 
   budget_ingress u_budget_ingress (
     .clk(clk),
-    .rst_n(datapath_rst_n),
+    .rst_n(rate_side_rst_n),
     .bud_valid(bud_valid),
     .bud_ready(bud_ready),
     .bud_bytes(bud_bytes),
@@ -388,7 +418,7 @@ module mopti_htbc #(
 
   trunc_engine u_trunc_engine (
     .clk(clk),
-    .rst_n(datapath_rst_n),
+    .rst_n(rate_side_rst_n),
     .buf_full(buf_full),
     .buf_count(buf_count),
     .buf_release(buf_release),
