@@ -13,3 +13,8 @@ pnr_run = laypnr -no_splash -threads $(THREADS) $(if $(PNR_DEADLINE),-deadline $
 # simulation and equivalence
 SIM_VERSION = poppy --version
 EQUIV_VERSION = eqcheck --version
+
+# equivalence of a netlist with the RTL, and the simulations of the final netlist
+equiv_run = NUM_CODERS=$(NUM_CODERS) EQUIV_THREADS=4 bash tools/equiv.sh $(1)
+scan_shift_run = THREADS=4 bash tools/scan_shift.sh $(1) $(2) $(3)
+xcheck_run = bash tools/xcheck.sh $(1) $(2)
