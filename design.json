@@ -94,7 +94,9 @@
       "+test=backpressure +seed=1 +verilator+error+limit+1000",
       "+test=malformed +verilator+error+limit+1000",
       "+test=resets +verilator+error+limit+1000",
-      "+test=bist_midtraffic +verilator+error+limit+1000"
+      "+test=bist_midtraffic +verilator+error+limit+1000",
+      "+test=extremes +seed=2 +verilator+error+limit+1000",
+      "+test=bist_coupling +sram_fault=u_coef_pool.g_bank[5]. +sram_fault_aggressor=200 +fault_bank=5 +verilator+error+limit+1000"
     ]
   },
   "spec": "doc/specification.rst",

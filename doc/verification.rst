@@ -15,7 +15,7 @@ File                        Contents
 ``tb/tb_host_master.sv``    four-phase register master, with the ``host_ack`` checks around resets
 ``tb/tb_tap_master.sv``     IEEE 1149.1 master and a state tracker that checks the idle level of ``tdo``
 ``tb/htbc_tb_pkg.sv``       register map, instruction codes and error reporting
-``tb/models/``              behavioural models of the two SRAM macros, with an optional stuck-at cell
+``tb/models/``              behavioural models of the two SRAM macros, with an optional stuck-at or coupling fault
 ==========================  ===================================================================================
 
 Traffic comes from the cases in ``tests/cases``, which the block model writes (the test case format is described beside them). A case holds the distinct code-blocks, the descriptors in the order sent, the budgets, every expected decision and, for each code-block and plane, the six sub-streams of a lane. Long windows reuse a few distinct code-blocks, so all cases together take well under a megabyte.
@@ -26,7 +26,7 @@ Every decision is compared in full with the model, in order. Some rules are also
 
 Window numbers run on from one case to the next until a core reset or a BIST run restarts them at 0, and the testbench shifts the model's window numbers to match. ``WINDOWS_DONE``, ``LAST_THRESHOLD`` and ``STATUS[3:2]`` are checked after each case from the decisions seen.
 
-While ``rst_n`` is low, ``coef_ready``, ``bud_ready``, ``strm_valid`` and ``dec_valid`` must all be low, and after its release ``coef_ready`` and ``bud_ready`` must rise within 8 core clocks. ``host_ack`` must be low while ``host_rst_n`` is low and from three and a half host clocks after ``rst_n`` falls (the core reset reaches the host side through a two-stage synchronizer) until ``rst_n`` rises. ``host_ack`` may change only on a rising edge of ``host_clk``, and ``tdo`` must be low outside Shift-IR and Shift-DR and while ``trst_n`` is low. Outputs are judged only from 100 ns after the power-on reset has been asserted, because the netlist runs start from random states.
+While ``rst_n`` is low, ``coef_ready``, ``bud_ready``, ``strm_valid`` and ``dec_valid`` must all be low, and after its release ``coef_ready`` and ``bud_ready`` must rise within 8 core clocks. The testbench also holds them to the exact edge. The core reset passes the two stages of its synchronizer and then the two stages of the datapath's own release, and both ready flops rise in the first cycle after that, so both must rise on the fifth rising ``clk`` edge after ``rst_n`` rises. For the same reason a BIST run holds both readies low for exactly 2,572 core clocks (the 2,569 cycles of ``dp_hold`` and three of release). ``host_ack`` must be low while ``host_rst_n`` is low and from three and a half host clocks after ``rst_n`` falls (the core reset reaches the host side through a two-stage synchronizer) until ``rst_n`` rises. ``host_ack`` may change only on a rising edge of ``host_clk``, and ``tdo`` must be low outside Shift-IR and Shift-DR and while ``trst_n`` is low. Outputs are judged only from 100 ns after the power-on reset has been asserted, because the netlist runs start from random states.
 
 Runs
 ----
@@ -44,16 +44,19 @@ Run                  What it checks                                             
                      Checks no loss, ``STALL_CYCLES`` non-zero and cleared by a write,
                      ``SLOPE_STALL`` and ``WINDOW_LONG`` set and cleared one at a time.
 ``bist``             MBIST through the TAP, status while running and after,               BIST time, R9 (datapath usable after)
-                     ``STATUS.BIST_RUNNING``, registers kept, a second MBIST load in
-                     mid-run that must not restart it, and a case coded after the
-                     run. Prints ``bist_cycles``.
+                     ``STATUS.BIST_RUNNING``, registers kept, ``coef_ready`` and
+                     ``bud_ready`` low for exactly 2,572 core clocks, a second MBIST
+                     load in mid-run that must not restart it, and a case coded after
+                     the run. Prints ``bist_cycles``.
 ``bist_fault``       a stuck-at cell planted in one SRAM model (``+sram_fault``); fail,   failing bank readable through the TAP
                      first failing bank and fail map must name exactly that bank
                      (``+fault_bank``)
 ``tap``              IDCODE with TMS low on the first edge after ``trst_n``, SCAN         R8, IEEE 1149.1 reset and BYPASS
                      loaded, five TMS-high cycles from Shift-DR and Shift-IR, BYPASS
                      and every unassigned code as a one-bit register, Capture-IR
-                     pattern, ``trst_n`` in mid-scan and with SCAN loaded
+                     pattern, an IDCODE scan and a BYPASS load through Pause-DR and
+                     Pause-IR, an IR scan without a shift (loads IDCODE) and a DR
+                     scan without one, ``trst_n`` in mid-scan and with SCAN loaded
 ``registers``        reset value and access type of every register, ``ITER_LIMIT``        register map, R10, S1
                      clamps, address bits [1:0] ignored, unmapped addresses, ``EVENTS``
                      write-one-to-clear, ``rst_n`` in each of 14 host cycles of a write
@@ -73,14 +76,32 @@ Run                  What it checks                                             
 ``bist_midtraffic``  MBIST loaded in the middle of a code-block and in the middle of a    R9
                      window's decisions: nothing of that work follows, ``BIST_DROPPED``
                      is set, BIST passes and a case codes correctly from window 0
+``extremes``         the ``extremes`` case with ``strm_ready`` high 40 % of the time      S2, S4, R4, coder tables, rate control
+                     and stalls of up to 300 cycles, ``dec_ready`` high 60 %, gaps on      at the extremes
+                     ``coef_valid``: every byte and decision, the count registers
+``bist_coupling``    a coupling fault in pool bank B1 (``+sram_fault_aggressor``) with    March C- order, failing bank readable
+                     its victim below the aggressor, which only the descending element   through the TAP
+                     M3 finds; BIST must name exactly bank 5
 ===================  ===================================================================  ==========================================
+
+The ``extremes`` run takes its ready levels from ``+strm_ready_percent``, ``+strm_stall_permille``, ``+dec_ready_percent`` and ``+coef_gap_percent`` where given, which helps to narrow a failure down to one port.
+
+Extreme cases
+~~~~~~~~~~~~~
+
+The realistic code-blocks of the other cases leave much of the coder unused, so the ``extremes`` case is built for reach instead:
+
+* A code-block with one significant sample in each quad below the first row, at exponents of 1 to 16, so that u runs up to 15 at plane 0 (the exponent bound of a lone sample is 1). It is sent four times at planes 0 and 1 and four times at planes 1 and 0, so both lanes of every coder code it at both planes.
+* 64 code-blocks that sweep the CxtVLC table. The generator picks each quad's significance and its eps pattern so that the (first row, context, rho, eps) key is one not met before, and in the first row it steers the next quad's context toward keys still open. Magnitudes of 1 and 2 at plane 1 keep the exponent bound at 1 or 2, so every eps pattern can be reached. Together with the incidental keys of plane 0 they meet 1,245 of the 1,295 keys. They go in windows of 6, 5 and 7 in turn, so the last half of a window holds 3, 2 or 1 code-blocks.
+* The full-scale code-block of the ``backpressure`` case at planes 0 to 15.
+* Windows of two full-scale and two large-u code-blocks with weights from 3 to 40,000, one for each hull point of those four. The budget is the total kept one above that point's slope code, so the threshold must come out exactly one above it. Their distortion steps reach bit 43, so a wrong bit anywhere in the logarithm of a large value changes a threshold.
 
 Figures
 -------
 
 The testbench cannot see inside the block, so each figure is taken at the ports in a way that can only overstate it.
 
-``samples_per_cycle`` and ``codeblock_cycles`` come from the first beat of each half of the pool (four code-blocks) in the workload. Once the pool is full, the coefficient port is held back until a half is free again, so in steady state the halves start one round of the coders apart. We skip the first three halves and the last two, and take the samples of the whole rounds in between over their time, and the longest round as ``codeblock_cycles``. A round contains the coder's own time plus the start of the round and the stagger of the coders, so it bounds the coder time from above.
+``samples_per_cycle`` and ``codeblock_cycles`` come from the first beat of each half of the pool (one code-block per coder) in the workload. Once the pool is full, the coefficient port is held back until a half is free again, so in steady state the halves start one round of the coders apart. We skip the first three halves and the last two, and take the samples of the whole rounds in between over their time, and the longest round as ``codeblock_cycles``. A round contains the coder's own time plus the start of the round and the stagger of the coders, so it bounds the coder time from above.
 
 ``truncation_cycles`` is measured from a lower bound of the window's last slope entry to its last decision. A coder takes at most one quad per cycle and needs 16 cycles for the last stripe's refinement after its 256 quads, and a round starts only once its half is full and all coders are idle. So the round of a half starts no earlier than one cycle after its last beat and no earlier than 272 cycles after the previous round's bound, and the last slope entry comes no earlier than 272 cycles after that. The last half of the full window is sent only once every earlier sub-stream has left, so that its round starts right after its last beat and the bound stays close. The figure is the longest over the windows of 512, 1 and 4 code-blocks. It overstates the true figure by the coder's tail beyond 16 cycles and, for the windows queued behind the full one, by the difference between the real and the bounded round length.
 
@@ -91,7 +112,9 @@ Running
 
 ``tb/run.sh`` builds the testbench with the RTL and the SRAM models into ``build/tb``, runs every line of ``tb/runs.txt`` from the project root with ``+period_ns=6.4`` appended, and prints each run's last line, wall time and figures. It exits non-zero if any run lacks ``BENCH PASS``. The clock gate cell comes from the PDK's standard-cell models. The file list of the testbench is ``tb/files.txt``.
 
-The SRAM models in ``tb/models`` replace the PDK's models in every run. A run with ``+sram_fault=TEXT`` plants a stuck-at cell in every SRAM instance whose hierarchical name contains ``TEXT`` (escape characters and case ignored), at address ``+sram_fault_addr`` (default 90), bit ``+sram_fault_bit`` (default 3) and value ``+sram_fault_value`` (default 1). Each model that takes the fault says so in the log.
+The SRAM models in ``tb/models`` replace the PDK's models in every run. A run with ``+sram_fault=TEXT`` plants a stuck-at cell in every SRAM instance whose hierarchical name contains ``TEXT`` (escape characters and case ignored), at address ``+sram_fault_addr`` (default 90), bit ``+sram_fault_bit`` (default 3) and value ``+sram_fault_value`` (default 1). With ``+sram_fault_aggressor=ADDR`` the fault is a coupling fault instead: a write that takes bit ``+sram_fault_bit`` of the aggressor word from 0 to 1 also sets the same bit of the victim word at ``+sram_fault_addr`` to the fault value. Each model that takes the fault says so in the log.
+
+The models also report a read and a write of the same macro in one cycle as an error. The macro allows it (as a write-through), but the block never does it. The pool never writes a half that a coder reads, and the slope unit writes only the buffer that the truncation engine does not read. A read enable that is stuck on, or follows the wrong half or buffer, is caught this way even when no output uses the extra read.
 
 Readings of the specification
 -----------------------------
@@ -99,7 +122,7 @@ Readings of the specification
 Where the interface specification leaves room, the testbench takes these readings:
 
 * ``ITER_LIMIT`` clamps the written field ``[3:0]``, so a write of 0xFFFFFFF7 stores 7.
-* Bits of a register outside its fields read as zero, so ``CAPABILITY`` reads 0x14 at four coders.
+* Bits of a register outside its fields read as zero, so ``CAPABILITY`` reads 0x10 plus the number of coders (0x14 at four coders and 0x12 at two). The testbench takes the number from the ``NUM_CODERS`` parameter of the instance it tests and checks the register against it at the start of every run that sends traffic. The same number gives the size of a half of the pool when the testbench bounds the coder rounds.
 * A register access acknowledged before a core reset is complete, and the reset clears the register (a repeated write is also accepted). An access acknowledged after the reset was carried out after it.
 * ``WINDOWS_DONE`` and ``LAST_THRESHOLD`` keep their values through a BIST run, as the register file does, while the window number restarts at 0.
 * ``EVENTS.BIST_DROPPED`` is checked only for runs that meet work in flight.
@@ -109,23 +132,27 @@ Where the interface specification leaves room, the testbench takes these reading
 Results
 -------
 
-Results of the last full run on the RTL with ``tb/run.sh``. The sign-off runner's bench check gave the same figures on the same RTL.
+Results of the last full run with ``tb/run.sh`` on the RTL of commit c525f51 (two coders), with this bench.
 
 ===================  ======  ============================================================
 Run                  Result  Figures and notes
 ===================  ======  ============================================================
-``workload``         pass    ``samples_per_cycle`` 14.27, ``codeblock_cycles`` 287
-``truncation``       pass    ``truncation_cycles`` 3,567 (the windows of 1 and 4 code-blocks are lower)
-``bist``             pass    ``bist_cycles`` 2,596
+``workload``         pass    ``samples_per_cycle`` 7.18, ``codeblock_cycles`` 291
+``truncation``       pass    ``truncation_cycles`` 3,501 (the windows of 1 and 4 code-blocks are lower)
+``bist``             pass    ``bist_cycles`` 2,596, readies low for 2,572 core clocks
 ``bist_fault``       pass    bank 10 (X2) named, fail map 0x00400
 ``tap``              pass
-``registers``        pass
+``registers``        pass    ``CAPABILITY`` 0x12
 ``backpressure``     pass
 ``malformed``        pass
 ``resets``           pass
 ``bist_midtraffic``  pass
+``extremes``         pass
+``bist_coupling``    pass    bank 5 (B1) named, fail map 0x00020
 ===================  ======  ============================================================
 
-All ten runs take 6 to 8 s of wall time together on the RTL. No run has been made on a netlist yet: a build of the first synthesized netlist (about 100 MB of flat Verilog) with the simulator had not finished after 25 minutes at four jobs and was stopped.
+All twelve runs take about 8 s of wall time together on the RTL. The same bench built against the RTL at four coders also passes all twelve runs (``samples_per_cycle`` 14.14, ``codeblock_cycles`` 297, ``truncation_cycles`` 3,567). The top-level bench is not run on a netlist: it reads the coder count from the RTL's parameter, and a build of the flat synthesized netlist with the simulator had not finished after 25 minutes. The netlists are covered by the sign-off's own gate simulation, the equivalence proofs and the scan shift and reset X simulations instead.
 
-Every check was seen to fail once. Bad case files (a flipped stream byte, a wrong byte count, a flipped decision bit, a missing file), a wrong ``+fault_bank``, a run without a planted fault and a short watchdog each give ``BENCH FAIL``. So do RTL copies with one planted fault each: a wrong IDCODE, a wrong ``ITER_LIMIT`` reset value, a budget comparison with 300 bytes of slack (the budget sum check fires), ``tdo`` high outside the shift states, ``coef_ready`` high in reset, ``host_ack`` raised during the core reset, ``host_ack`` falling with ``host_req`` between clock edges, ``CTRL.ENABLE`` ignored, and ``coef_ready`` never rising after reset.
+The ``extremes`` run first failed on the RTL. Under ``strm_ready`` back-pressure the SigProp and MagRef sub-streams of lane 1 of one or two code-blocks lost or doubled a bit from some byte on. The refinement pass held the coefficient quads only six quads before the next line-pair overwrote the stripe in use, which is less than the latency of the hold itself. At two coders the existing ``backpressure`` run failed the same way. Both pass since the hold comes four quads after the pass's need.
+
+Every check was seen to fail once. Bad case files (a flipped stream byte, a wrong byte count, a flipped decision bit, a missing file), a wrong ``+fault_bank``, a run without a planted fault and a short watchdog each give ``BENCH FAIL``. So do RTL copies with one planted fault each: a wrong IDCODE, a wrong ``ITER_LIMIT`` reset value, a budget comparison with 300 bytes of slack (the budget sum check fires), ``tdo`` high outside the shift states, ``coef_ready`` high in reset, ``host_ack`` raised during the core reset, ``host_ack`` falling with ``host_req`` between clock edges, ``CTRL.ENABLE`` ignored, and ``coef_ready`` never rising after reset. A TAP that goes from Exit2-DR back to Pause-DR fails the Pause-DR scan, and a March C- with every element ascending fails ``bist_coupling`` while ``bist_fault`` still passes. Of the mutants of the sign-off, a read enable of pool bank B3 stuck on and a slope-table read select stuck on the Y buffer fail on the read-and-write check of the SRAM models, a core reset synchronizer that releases one cycle early fails the ready edge check, one bit of the leading-one chain of the distortion logarithm fails the threshold of an ``extremes`` window, and one bit of the U-VLC suffix fails the VLC bytes of the large-u code-block. The ready edge and BIST hold checks also failed against a top without the datapath's release stage (edge 3, 2,570 clocks).

@@ -73,6 +73,131 @@ def negative_zero_block(rng):
     return samples
 
 
+# Sweep of the CxtVLC table: quads are chosen one by one so that each one meets
+# a (row kind, context, rho, eps) key not met before. Magnitudes 1 and 2 keep
+# the exponent bound at 1 or 2 everywhere, so every eps pattern stays reachable.
+
+def quad_cells(y, x):
+    row, col = 2 * y, 2 * x
+    return [(row, col), (row + 1, col), (row, col + 1), (row + 1, col + 1)]
+
+
+def quad_context(sig, y, x):
+    row, col = 2 * y, 2 * x
+
+    def at(r, c):
+        return sig[r][c] if 0 <= r < SIZE and 0 <= c < SIZE else 0
+
+    if y == 0:
+        return (at(row, col - 2) | at(row + 1, col - 2)) | (at(row, col - 1) << 1) | (at(row + 1, col - 1) << 2)
+    return ((at(row - 1, col - 1) | at(row - 1, col))
+            | ((at(row, col - 1) | at(row + 1, col - 1)) << 1)
+            | ((at(row - 1, col + 1) | at(row - 1, col + 2)) << 2))
+
+
+def magnitude_exponent(mu):
+    return (2 * mu - 1).bit_length() if mu else 0
+
+
+def table_keys(samples, plane):
+    """CxtVLC keys (initial row, context, rho, eps) that a lane codes at a plane."""
+    mu = [[(int(value) & 0x7FFF) >> plane for value in row] for row in samples]
+    sig = [[1 if value else 0 for value in row] for row in mu]
+    keys = set()
+    for y in range(SIZE // 2):
+        for x in range(SIZE // 2):
+            cells = quad_cells(y, x)
+            rho = sum(sig[r][c] << n for n, (r, c) in enumerate(cells))
+            context = quad_context(sig, y, x)
+            if not (rho or context):
+                continue
+            exponents = [magnitude_exponent(mu[r][c]) for r, c in cells]
+            kappa = 1
+            if y > 0 and bin(rho).count("1") > 1:
+                above = max(magnitude_exponent(mu[2 * y - 1][c]) for c in range(2 * x - 1, 2 * x + 3)
+                            if 0 <= c < SIZE)
+                kappa = max(1, above - 1)
+            eps = 0
+            if max(exponents) > kappa:
+                eps = sum(1 << n for n in range(4) if exponents[n] == max(exponents))
+            keys.add((y == 0, context, rho, eps))
+    return keys
+
+
+def subsets(rho):
+    return [eps for eps in range(16) if eps & ~rho == 0]
+
+
+def sweep_block(rng, covered):
+    """Magnitudes at plane 1 (and a random bit 0) that meet as many new table keys as they can."""
+    mu = [[0] * SIZE for _ in range(SIZE)]
+    sig = [[0] * SIZE for _ in range(SIZE)]
+    for y in range(SIZE // 2):
+        for x in range(SIZE // 2):
+            cells = quad_cells(y, x)
+            context = quad_context(sig, y, x)
+            above = 0
+            if y > 0:
+                above = max(magnitude_exponent(mu[2 * y - 1][c]) for c in range(2 * x - 1, 2 * x + 3)
+                            if 0 <= c < SIZE)
+            choices = []
+            for rho in range(16):
+                if rho == 0 and context == 0:
+                    continue
+                for eps in subsets(rho):
+                    if eps and not rho:
+                        continue
+                    if (y == 0, context, rho, eps) in covered:
+                        continue
+                    # in the first row the next context follows from rho alone
+                    score = float(rng.random())
+                    if y == 0:
+                        following = (1 if rho & 3 else 0) | ((rho >> 2) & 1) << 1 | ((rho >> 3) & 1) << 2
+                        score += sum(1 for r in range(16) for e in subsets(r)
+                                     if (True, following, r, e) not in covered) / 16.0
+                    choices.append((score, rho, eps))
+            if choices:
+                _, rho, eps = max(choices)
+            else:
+                rho = int(rng.integers(0, 16))
+                eps = int(rng.choice(subsets(rho)))
+            kappa = 1
+            if y > 0 and bin(rho).count("1") > 1:
+                kappa = max(1, above - 1)
+            high = max(2, kappa + 1)
+            for n, (r, c) in enumerate(cells):
+                if not rho >> n & 1:
+                    continue
+                if eps >> n & 1:
+                    mu[r][c] = int(rng.integers((1 << (high - 2)) + 1, (1 << (high - 1)) + 1))
+                else:
+                    mu[r][c] = 1
+                sig[r][c] = 1
+            covered.add((y == 0, context, rho, eps))
+    magnitude = np.array(mu, dtype=np.int64) * 2 + rng.integers(0, 2, (SIZE, SIZE))
+    return words(magnitude, rng.integers(0, 2, (SIZE, SIZE)))
+
+
+def large_u_block(rng):
+    """One significant sample a quad below the first row, with exponents of 1 to 16.
+
+    A lone sample keeps the exponent bound at 1, so u runs up to 15 at plane 0.
+    The first row has one to four samples a quad, so both quads of a pair can
+    have u above 2.
+    """
+    magnitude = np.zeros((SIZE, SIZE), dtype=np.int64)
+    for y in range(SIZE // 2):
+        for x in range(SIZE // 2):
+            cells = quad_cells(y, x)
+            count = int(rng.integers(1, 5)) if y == 0 else 1
+            for n in rng.choice(4, count, replace=False):
+                exponent = int(rng.integers(1, 17))
+                low = (1 << (exponent - 2)) + 1 if exponent > 1 else 1
+                row, column = cells[n]
+                magnitude[row][column] = int(rng.integers(low, (1 << max(exponent - 1, 0)) + 1))
+    return words(magnitude, rng.integers(0, 2, (SIZE, SIZE)))
+
+
 class Pool:
     """Distinct code-blocks of a case, each with the plane its lower lane codes at."""
 
@@ -278,7 +403,65 @@ def short(rng):
     return case
 
 
-CASES = (workload, truncation, backpressure, malformed, short)
+SWEEP_BLOCKS = 64
+
+
+def extremes(rng):
+    model = block.Block()
+    pool = Pool(model)
+    covered = set()
+    sweeps = []
+    for number in range(SWEEP_BLOCKS):
+        samples = sweep_block(rng, covered)
+        for plane in (0, 1):
+            covered |= table_keys(samples, plane)
+        sweeps.append(pool.add(samples, subband=number % 4, plane=0))
+    large = pool.add(large_u_block(rng), subband=0, plane=0)
+    full = pool.add(full_scale_block(rng), subband=3, plane=0)
+    case = Case("extremes", pool)
+
+    def window(plan, budget):
+        for index, (number, planes, weight) in enumerate(plan):
+            case.send(number, index, weight, planes, index == len(plan) - 1)
+        if budget is None:
+            budget = int(rng.uniform(0.3, 0.7) * case.full_length([number for number, _, _ in plan]))
+        case.budgets.append(budget)
+
+    # Large u on both lanes of every coder, at planes 0 and 1
+    window([(large, (0, 1), 2048)] * 4 + [(large, (1, 0), 2048)] * 4, None)
+
+    # Table sweep in windows of 7, 6 and 5, so the last half of each holds 3, 2 or 1 code-blocks
+    start = 0
+    sizes = (7, 6, 5)
+    while start < len(sweeps):
+        size = sizes[len(case.budgets) % 3]
+        numbers = sweeps[start:start + size]
+        window([(number, (0, 1), weight_of(rng, pool.subbands[number])) for number in numbers], None)
+        start += size
+
+    # Full scale at every plane
+    for first in (0, 8):
+        window([(full, (plane, min(plane + 1, 15)), 1024) for plane in range(first, first + 8)], None)
+
+    # Each hull point of these code-blocks in turn is the first one left out, so the
+    # threshold lands exactly one above its slope code. Their distortion steps reach
+    # bit 43, so every bit of the logarithm shows in the threshold.
+    plan = [(full, (0, 1), 3), (large, (0, 1), 700), (full, (1, 0), 40000), (large, (1, 0), 9)]
+    entries = []
+    probe = block.Block()
+    probe.lanes = model.lanes
+    for index, (number, planes, weight) in enumerate(plan):
+        word = descriptor(subband=pool.subbands[number], index=index, weight=weight,
+                          plane0=planes[0], plane1=planes[1], close=index == 3)
+        entries.append(probe.send(block.clean(pool.samples[number]), word))
+    targets = sorted({slope for position in range(4) for slope in entries[position]["slopes"] if slope})
+    for slope in targets:
+        total = window_total([record["entry"] for record in entries], slope + 1)
+        window(plan, total)
+    return case
+
+
+CASES = (workload, truncation, backpressure, malformed, short, extremes)
 
 
 # Files

@@ -20,6 +20,9 @@ package htbc_tb_pkg;
   localparam int EVENT_BIST_DROPPED   = 3;
   localparam int EVENT_SLOPE_STALL    = 4;
 
+  // CAPABILITY version field
+  localparam int CAPABILITY_VERSION = 1;
+
   // TAP instructions and the identification code
   localparam logic [3:0]  IR_IDCODE = 4'b0001;
   localparam logic [3:0]  IR_SCAN   = 4'b0010;

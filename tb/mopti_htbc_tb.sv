@@ -259,7 +259,8 @@ module mopti_htbc_tb;
 
   // Traffic state
 
-  int num_coders = 4;
+  // Read from the instance because the block may be built with 2 to 4 coders
+  int num_coders = dut.NUM_CODERS;
 
   // Coefficient source
   bit          source_on = 0;
@@ -775,6 +776,48 @@ module mopti_htbc_tb;
     core_step();
   end
 
+  // The core reset leaves through two synchronizer stages, then through the two
+  // stages of the datapath's own release, and coef_ready and bud_ready are
+  // flops that rise in the first cycle after that. Both must therefore rise on
+  // exactly the fifth rising clk edge after rst_n.
+  localparam int RELEASE_EDGES = 2 + 2 + 1;
+  localparam int READY_EDGE_AFTER_RESET = RELEASE_EDGES;
+
+  always @(posedge rst_n) begin
+    int coef_edge;
+    int bud_edge;
+    coef_edge = 0;
+    bud_edge = 0;
+    for (int edge_number = 1; edge_number <= READY_AFTER_RESET && rst_n; edge_number++) begin
+      @(posedge clk);
+      #0.001;
+      if (coef_edge == 0 && coef_ready === 1'b1) coef_edge = edge_number;
+      if (bud_edge == 0 && bud_ready === 1'b1) bud_edge = edge_number;
+    end
+    if (judge && rst_n && (coef_edge != READY_EDGE_AFTER_RESET || bud_edge != READY_EDGE_AFTER_RESET)) begin
+      report_error($sformatf("after rst_n rose, coef_ready rose on clk edge %0d and bud_ready on edge %0d, expected edge %0d",
+                             coef_edge, bud_edge, READY_EDGE_AFTER_RESET));
+    end
+  end
+
+  // Length of the last low stretch of coef_ready and bud_ready, in core clocks
+  longint coef_ready_fall = 0;
+  longint bud_ready_fall = 0;
+  longint coef_ready_low = 0;
+  longint bud_ready_low = 0;
+  logic   coef_ready_last = 0;
+  logic   bud_ready_last = 0;
+
+  always @(negedge clk) begin
+    #0.001;
+    if (coef_ready_last === 1'b1 && coef_ready === 1'b0) coef_ready_fall = cycle;
+    if (coef_ready_last === 1'b0 && coef_ready === 1'b1) coef_ready_low = cycle - coef_ready_fall;
+    if (bud_ready_last === 1'b1 && bud_ready === 1'b0) bud_ready_fall = cycle;
+    if (bud_ready_last === 1'b0 && bud_ready === 1'b1) bud_ready_low = cycle - bud_ready_fall;
+    coef_ready_last = coef_ready;
+    bud_ready_last = bud_ready;
+  end
+
   // Helpers for the runs
 
   task automatic core_cycles(input int count);
@@ -879,14 +922,15 @@ module mopti_htbc_tb;
     core_cycles(16);
   endtask
 
+  function automatic logic [31:0] expected_capability();
+    return (32'(CAPABILITY_VERSION) << 4) | (32'(num_coders) & 32'h7);
+  endfunction
+
   task automatic read_capability();
-    logic [31:0] value;
-    host.read_register(REG_CAPABILITY, value);
-    num_coders = int'(value[2:0]);
     if (num_coders < 2 || num_coders > 4) begin
-      report_error($sformatf("CAPABILITY reports %0d coders", num_coders));
-      num_coders = 4;
+      report_error($sformatf("block built with %0d coders", num_coders));
     end
+    host.expect_register(REG_CAPABILITY, expected_capability(), 32'hFFFF_FFFF, "CAPABILITY");
   endtask
 
   task automatic set_iter_limit();
@@ -1095,6 +1139,10 @@ module mopti_htbc_tb;
     return index;
   endfunction
 
+  // dp_hold holds the datapath in reset for the 2,569 cycles of a run, and the
+  // datapath's release then takes three more edges, as after a core reset
+  localparam int BIST_HOLD_CYCLES = 2569 + RELEASE_EDGES - 2;
+
   task automatic run_bist(input bit fault);
     bist_status_t status;
     bit           finished;
@@ -1121,6 +1169,11 @@ module mopti_htbc_tb;
     if (!fault) begin
       $display("FIGURE bist_cycles %0d", length);
       check_bist_pass(status, "memory BIST");
+      note($sformatf("coef_ready low for %0d core clocks, bud_ready for %0d", coef_ready_low, bud_ready_low));
+      if (coef_ready_low != BIST_HOLD_CYCLES || bud_ready_low != BIST_HOLD_CYCLES) begin
+        report_error($sformatf("in the BIST run coef_ready was low for %0d core clocks and bud_ready for %0d, expected %0d",
+                               coef_ready_low, bud_ready_low, BIST_HOLD_CYCLES));
+      end
     end else begin
       if (!status.done || !status.fail || status.first_bank != fault_bank || status.fail_map != 20'(1 << fault_bank)
           || status.running || status.zero != 0) begin
@@ -1236,6 +1289,28 @@ module mopti_htbc_tb;
     pulse_tap_reset(RESET_MIN_NS);
     expect_idcode("after trst_n in mid-scan");
 
+    // Scans through Pause-DR and Pause-IR keep their bits
+    tap.load_ir(IR_IDCODE);
+    begin
+      logic [63:0] scanned;
+      logic [3:0]  code;
+      tap.shift_dr_paused(64'h0000_0000_5A3C_96E1, 64, 13, scanned);
+      if (scanned[31:0] !== IDCODE || scanned[63:32] !== 32'h5A3C_96E1) begin
+        report_error($sformatf("IDCODE scan through Pause-DR gave 0x%08h then 0x%08h", scanned[31:0], scanned[63:32]));
+      end
+      tap.shift_ir_paused(IR_BYPASS, 2, code);
+      if (code !== IR_IDCODE) begin
+        report_error($sformatf("Capture-IR through Pause-IR gave %b", code));
+      end
+      expect_one_bit("BYPASS loaded through Pause-IR");
+    end
+
+    // An IR scan without a shift loads the captured 0001, IDCODE
+    tap.empty_ir_scan();
+    expect_idcode("after an IR scan without a shift");
+    tap.empty_dr_scan();
+    expect_idcode("after a DR scan without a shift");
+
     // SCAN then trst_n drops test_mode; the core must still code correctly
     tap.load_ir(IR_SCAN);
     pulse_tap_reset(RESET_MIN_NS);
@@ -1252,7 +1327,7 @@ module mopti_htbc_tb;
     host.expect_register(REG_ITER_LIMIT, 32'd11, 32'hFFFF_FFFF, "ITER_LIMIT reset value");
     host.expect_register(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS reset value");
     host.expect_register(REG_EVENTS, 32'h0, 32'hFFFF_FFFF, "EVENTS reset value");
-    host.expect_register(REG_CAPABILITY, 32'h14, 32'hFFFF_FFFF, "CAPABILITY");
+    host.expect_register(REG_CAPABILITY, expected_capability(), 32'hFFFF_FFFF, "CAPABILITY");
     host.expect_register(REG_STALL_CYCLES, 32'h0, 32'hFFFF_FFFF, "STALL_CYCLES reset value");
     host.expect_register(REG_WINDOWS_DONE, 32'h0, 32'hFFFF_FFFF, "WINDOWS_DONE reset value");
     host.expect_register(REG_LAST_THRESHOLD, 32'd2048, 32'hFFFF_FFFF, "LAST_THRESHOLD reset value");
@@ -1280,7 +1355,7 @@ module mopti_htbc_tb;
     host.write_register(REG_STATUS, 32'hFFFF_FFFF);
     host.expect_register(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after a write");
     host.write_register(REG_CAPABILITY, 32'h0);
-    host.expect_register(REG_CAPABILITY, 32'h14, 32'hFFFF_FFFF, "CAPABILITY after a write");
+    host.expect_register(REG_CAPABILITY, expected_capability(), 32'hFFFF_FFFF, "CAPABILITY after a write");
     host.write_register(REG_WINDOWS_DONE, 32'hFFFF_FFFF);
     host.expect_register(REG_WINDOWS_DONE, 32'h0, 32'hFFFF_FFFF, "WINDOWS_DONE after a write");
     host.write_register(REG_LAST_THRESHOLD, 32'h0);
@@ -1720,6 +1795,24 @@ module mopti_htbc_tb;
     check_counts();
   endtask
 
+  task automatic run_extremes();
+    read_capability();
+    ready_always();
+    strm_stall_permille = 2;
+    strm_stall_max = 300;
+    strm_ready_percent = 40;
+    dec_ready_percent = 60;
+    coef_gap_percent = 10;
+    void'($value$plusargs("strm_ready_percent=%d", strm_ready_percent));
+    void'($value$plusargs("strm_stall_permille=%d", strm_stall_permille));
+    void'($value$plusargs("dec_ready_percent=%d", dec_ready_percent));
+    void'($value$plusargs("coef_gap_percent=%d", coef_gap_percent));
+    run_case("extremes", 400000);
+    ready_always();
+    check_counts();
+    check_events(expected_events(), 32'h0000_000F, "EVENTS after the extremes");
+  endtask
+
   // Run control
 
   bit finished_run = 0;
@@ -1778,12 +1871,14 @@ module mopti_htbc_tb;
       "truncation":      run_truncation();
       "bist":            run_bist(0);
       "bist_fault":      run_bist(1);
+      "bist_coupling":   run_bist(1);
       "tap":             run_tap();
       "registers":       run_registers();
       "backpressure":    run_backpressure();
       "malformed":       run_malformed();
       "resets":          run_resets();
       "bist_midtraffic": run_bist_midtraffic();
+      "extremes":        run_extremes();
       default: report_error($sformatf("unknown run %s", test));
     endcase
     core_cycles(20);

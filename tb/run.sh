@@ -3,7 +3,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build="$root/build/tb"
+build="${TB_BUILD:-$root/build/tb}"
 mkdir -p "$build"
 cd "$root"
 

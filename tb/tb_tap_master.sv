@@ -157,4 +157,70 @@ module tb_tap_master
     step(0, 0, sampled);
   endtask
 
+  // Two cycles in Pause, then Exit2 and either back to Shift or on to Update
+  task automatic pause(input bit resume);
+    logic unused;
+    step(0, 0, unused);
+    step(0, 0, unused);
+    step(1, 0, unused);
+    step(!resume, 0, unused);
+  endtask
+
+  // DR scan that leaves Shift-DR for Pause-DR after `split` bits and ends through Pause-DR
+  task automatic shift_dr_paused(input logic [63:0] data, input int length, input int split,
+                                 output logic [63:0] captured);
+    logic sampled;
+    captured = '0;
+    step(1, 0, sampled);
+    step(0, 0, sampled);
+    step(0, 0, sampled);
+    for (int i = 0; i < length; i++) begin
+      step(i == split - 1 || i == length - 1, data[i], sampled);
+      captured[i] = sampled;
+      if (i == split - 1 && i != length - 1) begin
+        pause(1);
+      end
+    end
+    pause(0);
+    step(0, 0, sampled);
+  endtask
+
+  // IR scan with the same Pause-IR detours
+  task automatic shift_ir_paused(input logic [3:0] code, input int split, output logic [3:0] captured);
+    logic sampled;
+    step(1, 0, sampled);
+    step(1, 0, sampled);
+    step(0, 0, sampled);
+    step(0, 0, sampled);
+    for (int i = 0; i < 4; i++) begin
+      step(i == split - 1 || i == 3, code[i], sampled);
+      captured[i] = sampled;
+      if (i == split - 1 && i != 3) begin
+        pause(1);
+      end
+    end
+    pause(0);
+    step(0, 0, sampled);
+  endtask
+
+  // Capture then straight to Exit1 and Update, with no shift at all
+  task automatic empty_dr_scan();
+    logic unused;
+    step(1, 0, unused);
+    step(0, 0, unused);
+    step(1, 0, unused);
+    step(1, 0, unused);
+    step(0, 0, unused);
+  endtask
+
+  task automatic empty_ir_scan();
+    logic unused;
+    step(1, 0, unused);
+    step(1, 0, unused);
+    step(0, 0, unused);
+    step(1, 0, unused);
+    step(1, 0, unused);
+    step(0, 0, unused);
+  endtask
+
 endmodule

@@ -31,6 +31,12 @@ module tb_sram_core #(
   int       fault_bit;
   bit       fault_value;
 
+  // With +sram_fault_aggressor the fault is a coupling fault instead: a write
+  // that takes the aggressor cell (same bit) from 0 to 1 forces the victim cell
+  // at the fault address to the fault value.
+  bit       coupling;
+  int       aggressor_addr;
+
   function automatic string plain_path(string path);
     string result;
     result = "";
@@ -62,6 +68,8 @@ module tb_sram_core #(
     fault_addr = 'h5a;
     fault_bit = 3;
     fault_value = 1;
+    coupling = 0;
+    aggressor_addr = 0;
     if ($value$plusargs("sram_fault=%s", pattern)) begin
       path = plain_path($sformatf("%m"));
       if (contains(path, plain_path(pattern))) begin
@@ -69,7 +77,14 @@ module tb_sram_core #(
         if ($value$plusargs("sram_fault_addr=%d", value)) fault_addr = value;
         if ($value$plusargs("sram_fault_bit=%d", value)) fault_bit = value % WIDTH;
         if ($value$plusargs("sram_fault_value=%d", value)) fault_value = value[0];
-        $display("SRAM fault: %m, address %0d bit %0d stuck at %0d", fault_addr, fault_bit, fault_value);
+        if ($value$plusargs("sram_fault_aggressor=%d", value)) begin
+          coupling = 1;
+          aggressor_addr = value;
+          $display("SRAM fault: %m, a rising write at address %0d bit %0d sets address %0d to %0d",
+                   aggressor_addr, fault_bit, fault_addr, fault_value);
+        end else begin
+          $display("SRAM fault: %m, address %0d bit %0d stuck at %0d", fault_addr, fault_bit, fault_value);
+        end
       end
     end
   end
@@ -87,11 +102,21 @@ module tb_sram_core #(
   function automatic logic [WIDTH-1:0] stuck(input logic [7:0] addr, input logic [WIDTH-1:0] word);
     logic [WIDTH-1:0] result;
     result = word;
-    if (fault_on && int'(addr) == fault_addr) begin
+    if (fault_on && !coupling && int'(addr) == fault_addr) begin
       result[fault_bit] = fault_value;
     end
     return result;
   endfunction
+
+  // The design never reads and writes one macro in the same cycle: the pool writes
+  // only a half that no coder reads, and the slope unit only the buffer that the
+  // engine does not read. The write-through below is kept as the macro does it.
+  always @(posedge clock) begin
+    if (enable === 1'b1 && write === 1'b1 && read === 1'b1) begin
+      htbc_tb_pkg::report_error($sformatf("%m: read and write in the same cycle at address %0d (%s port)",
+                                          address, bist ? "BIST" : "functional"));
+    end
+  end
 
   // One-cycle access, write-through when read and write are both enabled
   always @(posedge clock) begin
@@ -102,6 +127,13 @@ module tb_sram_core #(
       end
     end else if (enable && read) begin
       read_data <= stuck(address, memory[address]);
+    end
+  end
+
+  always @(posedge clock) begin
+    if (fault_on && coupling && enable && write && int'(address) == aggressor_addr
+        && memory[address][fault_bit] === 1'b0 && bit_mask[fault_bit] && data_in[fault_bit]) begin
+      memory[fault_addr][fault_bit] <= fault_value;
     end
   end
 
