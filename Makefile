@@ -2,9 +2,9 @@
 
 include tools/tools.mk
 
-# At four coders the RTL synthesizes to about 660,000 cells; two coders (about 340,000) are
-# the nearest to the planned 110,000 (runs/001_first_synthesis.rst).
-NUM_CODERS ?= 4
+# Two coders, the smallest count that the specification accepts: at four the block synthesizes
+# to about 372,000 cells, more than the sign-off fits on one machine (runs/009_two_coders.rst).
+NUM_CODERS ?= 2
 BUILD = build
 SYNTH_DIR = $(BUILD)/synth
 FLOW_DIR = $(BUILD)/flow
@@ -19,7 +19,8 @@ LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 
 export FLOW_DIR NETLIST FLOW_SDC THREADS
 
-.PHONY: help synth floorplan pdn place timing image check signoff-early clean-flow FORCE
+.PHONY: help synth floorplan pdn place cts grt route final gds timing image check signoff-early signoff \
+    equiv equiv-final scan-sim xcheck hold-area ir-drop own-checks clean-flow FORCE
 .SUFFIXES:
 
 help:
@@ -29,7 +30,14 @@ help:
 	@echo "make place      placement, scan stitching and repair ($(FLOW_DIR)/3_place.odb)"
 	@echo "make timing     placed timing of the four modes at the slow and fast corners"
 	@echo "make image      picture of the placed layout (doc/images/placed.png)"
+	@echo "make cts        clock trees and hold repair ($(FLOW_DIR)/4_cts.odb)"
+	@echo "make grt        SRAM antenna diodes, global route and repair ($(FLOW_DIR)/5_grt.odb)"
+	@echo "make route      fill and detailed routing ($(FLOW_DIR)/6_route.odb)"
+	@echo "make final      final netlist and database ($(FLOW_DIR)/7_final.odb, .def, .v)"
+	@echo "make gds        GDS merged with the kit's cells ($(FLOW_DIR)/7_final.gds)"
 	@echo "make check      the floorplan and scan checks on the placed layout"
+	@echo "make own-checks equivalence, scan shift, reset X check, hold area and IR drop on the final layout"
+	@echo "make signoff    the whole sign-off of the final layout, then the own checks"
 
 # A stage is redone only when the content of one of its inputs changes: each input has a
 # stamp holding its checksum, and a stamp is rewritten only when the checksum differs.
@@ -61,26 +69,88 @@ $(FLOW_DIR)/2_pdn.odb: $(call stamps,$(FLOW_DIR)/1_floorplan.odb flow/pdn.tcl $(
 	$(call pnr_run,flow/pdn.tcl,$(FLOW_DIR)/2_pdn.log)
 
 place: $(FLOW_DIR)/3_place.odb
-$(FLOW_DIR)/3_place.odb: $(call stamps,$(FLOW_DIR)/2_pdn.odb flow/place.tcl flow/scan.tcl $(STAGE_INPUTS))
+$(FLOW_DIR)/3_place.odb: $(call stamps,$(FLOW_DIR)/2_pdn.odb flow/place.tcl flow/scan.tcl flow/reset_tree.tcl $(STAGE_INPUTS))
 	$(call pnr_run,flow/place.tcl,$(FLOW_DIR)/3_place.log)
 
 MODES = func shift capture bist
+TIMING_STAGE ?= 3_place
 timing:
 	@mkdir -p $(FLOW_DIR)/timing
 	for mode in $(MODES); do \
-	    STAGE=3_place MODE=$$mode REPORT_DIR=$(FLOW_DIR)/timing $(call pnr_run,flow/report.tcl,$(FLOW_DIR)/timing/3_place.$$mode.log) || exit 1; \
+	    STAGE=$(TIMING_STAGE) MODE=$$mode REPORT_DIR=$(FLOW_DIR)/timing $(call pnr_run,flow/report.tcl,$(FLOW_DIR)/timing/$(TIMING_STAGE).$$mode.log) || exit 1; \
 	done
-	cat $(FLOW_DIR)/timing/3_place.*.summary
+	cat $(FLOW_DIR)/timing/$(TIMING_STAGE).*.summary
 
 image:
 	DEF=$(FLOW_DIR)/3_place.def IMAGE=doc/images/placed.png QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit scripts/layout_image.tcl
 
 check:
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --area $(FLOW_DIR)/1_floorplan.area \
-	    --chains $(FLOW_DIR)/3_place.chains $(addprefix --lef ,$(LEFS))
+	    --chains $(FLOW_DIR)/3_place.chains $(addprefix --lef ,$(LEFS)) \
+	    --taps $(FLOW_DIR)/2_pdn.taps --signoff signoff/mopti_htbc.toml
 
 signoff-early:
 	signoff run signoff/mopti_htbc.toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/early
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(STAMPS)/$(FLOW_DIR)
+
+cts: $(FLOW_DIR)/4_cts.odb
+$(FLOW_DIR)/4_cts.odb: $(call stamps,$(FLOW_DIR)/3_place.odb flow/cts.tcl $(STAGE_INPUTS))
+	$(call pnr_run,flow/cts.tcl,$(FLOW_DIR)/4_cts.log)
+
+grt: $(FLOW_DIR)/5_grt.odb
+$(FLOW_DIR)/5_grt.odb: $(call stamps,$(FLOW_DIR)/4_cts.odb flow/grt.tcl $(STAGE_INPUTS))
+	$(call pnr_run,flow/grt.tcl,$(FLOW_DIR)/5_grt.log)
+
+route: $(FLOW_DIR)/6_route.odb
+$(FLOW_DIR)/6_route.odb: $(call stamps,$(FLOW_DIR)/5_grt.odb flow/route.tcl $(STAGE_INPUTS))
+	$(call pnr_run,flow/route.tcl,$(FLOW_DIR)/6_route.log)
+
+final: $(FLOW_DIR)/7_final.odb
+$(FLOW_DIR)/7_final.odb: $(call stamps,$(FLOW_DIR)/6_route.odb flow/final.tcl $(STAGE_INPUTS))
+	$(call pnr_run,flow/final.tcl,$(FLOW_DIR)/7_final.log)
+
+# The GDS merge reads the DEF with absolute LEF paths and takes every cell from the kit's GDS
+KIT_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds
+gds: $(FLOW_DIR)/7_final.gds
+$(FLOW_DIR)/7_final.gds: $(call stamps,$(FLOW_DIR)/7_final.odb scripts/def2gds.py)
+	python3 scripts/def2gds.py --def $(FLOW_DIR)/7_final.def --map $(PLATFORM)/sg13g2.map \
+	    $(addprefix --lef ,$(LEFS)) $(addprefix --gds ,$(KIT_GDS)) --top mopti_htbc --out $@
+
+# Equivalence of the synthesized and the final netlist with the RTL
+equiv: $(NETLIST)
+	$(call equiv_run,$(NETLIST))
+equiv-final: $(FLOW_DIR)/7_final.odb
+	$(call equiv_run,$(FLOW_DIR)/7_final.v)
+
+# Scan shift through every chain, and no unknown control output after reset, on the final netlist
+scan-sim: $(FLOW_DIR)/7_final.odb
+	$(call scan_shift_run,$(FLOW_DIR)/7_final.v,$(FLOW_DIR)/3_place.chains,$(BUILD)/scan_sim)
+xcheck: $(FLOW_DIR)/7_final.odb
+	$(call xcheck_run,$(FLOW_DIR)/7_final.v,$(BUILD)/xcheck)
+
+# Hold-buffer area and the static drop of the shift and BIST loads
+POWER_DIR = $(BUILD)/power
+CHECK_STAGE ?= 7_final
+hold-area:
+	@mkdir -p $(POWER_DIR)
+	STAGE=$(CHECK_STAGE) REPORT_DIR=$(POWER_DIR) $(call pnr_run,scripts/hold_area.tcl,$(POWER_DIR)/$(CHECK_STAGE).hold_area.log)
+ir-drop:
+	@mkdir -p $(POWER_DIR)
+	status=0; for mode in shift bist; do \
+	    STAGE=$(CHECK_STAGE) MODE=$$mode REPORT_DIR=$(POWER_DIR) $(call pnr_run,scripts/ir_drop.tcl,$(POWER_DIR)/$(CHECK_STAGE).$$mode.ir.log) || status=1; \
+	done; exit $$status
+
+# Every own check runs, and the target fails if any of them failed
+own-checks: $(FLOW_DIR)/7_final.gds
+	status=0; for target in check equiv-final scan-sim xcheck hold-area ir-drop; do \
+	    $(MAKE) --no-print-directory $$target || { echo "own check $$target FAILED"; status=1; }; \
+	done; exit $$status
+
+# The whole sign-off on the final layout, from whatever stages are out of date
+signoff: $(FLOW_DIR)/7_final.gds
+	status=0; signoff run signoff/mopti_htbc.toml --out $(BUILD)/signoff/full || status=1; \
+	    $(MAKE) --no-print-directory own-checks || status=1; exit $$status

@@ -22,5 +22,19 @@ set_max_delay 13.5 -from [get_ports scan_en]
 set tdo_register [get_cells -quiet {u_tap.tdo_q$*}]
 if {[llength [get_pins -quiet -of_objects $tdo_register -filter "name == SCE"]]} {
     set_max_delay 5.1 -from [get_ports scan_en] -to [get_pins -of_objects $tdo_register -filter "name == SCE"]
-    set_max_delay 18.5 -from [get_ports trst_n] -to [get_pins -of_objects $tdo_register -filter "name == RESET_B"]
+    # Behind the tree the port's budget counts from tck's mean latency, which this bound to an
+    # unclocked pin cannot give back, so there the recovery check in the mode files stands alone.
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+        set_max_delay 18.5 -from [get_ports trst_n] -to [get_pins -of_objects $tdo_register -filter "name == RESET_B"]
+    }
+}
+
+# The BIST hold reaches the datapath flops only through the reset synchronizers. Each mode
+# holds test_mode constant: at 0 the bypass multiplexers pass the synchronized reset, and at 1
+# the datapath reset ignores the hold. The path through a bypass input from the hold flop is
+# therefore false in every mode; only this flow file, which leaves test_mode free, sees it.
+set hold_flop [get_cells -quiet {u_mbist.running_q$*}]
+set region_bypass [get_pins -quiet {u_coef_side_reset.u_bypass/A1 u_rate_side_reset.u_bypass/A1 g_coder_reset*.u_reset.u_bypass/A1}]
+if {[llength $hold_flop] && [llength $region_bypass]} {
+    set_false_path -from $hold_flop -through $region_bypass
 }

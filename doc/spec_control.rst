@@ -64,7 +64,7 @@ Register file
 * ``WINDOWS_DONE`` is a 32-bit count of ``window_done`` pulses and wraps.
 * ``LAST_THRESHOLD`` is a copy that loads ``last_threshold`` with each ``window_done`` pulse, so it keeps its value while a BIST run holds the truncation engine in reset.
 * ``STATUS`` is read straight from its sources: ``BUSY`` is the truncation engine's busy flag, ``BIST_RUNNING`` the BIST controller's running flag and ``[3:2]`` the engine's next window.
-* ``CAPABILITY`` reads ``NUM_CODERS`` in ``[2:0]`` and 1 in ``[7:4]`` (0x14 with four coders).
+* ``CAPABILITY`` reads ``NUM_CODERS`` in ``[2:0]`` and 1 in ``[7:4]`` (0x12 with the two coders built, 0x14 with four).
 
 TAP controller
 --------------

@@ -37,7 +37,7 @@ Unit                Clock       Function
 ``mbist_ctrl``      clk         March C- on all twenty SRAMs in parallel through their BIST ports.
 ==================  ==========  ==================================================================
 
-The sizing parameter is ``NUM_CODERS`` (default 4, range 2 to 4). Every half of the pool keeps four banks at any ``NUM_CODERS``, because a beat writes four quads, and holds ``NUM_CODERS`` code-blocks in slots 0 up. SRAMs, clock gates, synchronizers and reset synchronizers stand behind the wrappers ``sram_256x64``, ``sram_256x48``, ``cg_gate`` (on ``sg13g2_slgcp_1``), ``sync_2ff`` and ``reset_sync``.
+The sizing parameter is ``NUM_CODERS`` (default 2, range 2 to 4). The block is built with two coders: at four it synthesizes to about 372,000 cells, more than the sign-off can run on one machine, and two coders still keep 2160p60 4:2:2 (see Coder time). Every half of the pool keeps four banks at any ``NUM_CODERS``, because a beat writes four quads, and holds ``NUM_CODERS`` code-blocks in slots 0 up. SRAMs, clock gates, synchronizers and reset synchronizers stand behind the wrappers ``sram_256x64``, ``sram_256x48``, ``cg_gate`` (on ``sg13g2_slgcp_1``), ``sync_2ff`` and ``reset_sync``.
 
 Windows and halves
 ~~~~~~~~~~~~~~~~~~
@@ -62,7 +62,7 @@ Budgets
 Coder time
 ~~~~~~~~~~
 
-A code-block is 256 quads, one per cycle. The last stripe's refinement (32 stripe columns at two per cycle, 16 cycles), the termination of the five sub-streams and the hand-off of lengths and distortions take at most 44 more, so a coder needs at most 300 cycles per code-block. Four coders then code 4 x 1024 / 300 = 13.65 samples per cycle. 2160p60 4:4:4 needs 3840 x 2160 x 3 x 60 / 156.25 MHz = 9.55 samples per cycle, and two coders (6.8) keep 2160p60 4:2:2 (6.4). The input port brings 16 samples per cycle, so it never limits.
+A code-block is 256 quads, one per cycle. The last stripe's refinement (32 stripe columns at two per cycle, 16 cycles), the termination of the five sub-streams and the hand-off of lengths and distortions take at most 44 more, so a coder needs at most 300 cycles per code-block. Four coders then code 4 x 1024 / 300 = 13.65 samples per cycle. 2160p60 4:4:4 needs 3840 x 2160 x 3 x 60 / 156.25 MHz = 9.55 samples per cycle, and two coders (6.8) keep 2160p60 4:2:2 (6.4). The block as built has two coders, so it meets 4:2:2 and misses the 13.6 samples per cycle of four. The input port brings 16 samples per cycle, so it never limits.
 
 The 300 cycles hold while the stream port keeps up. It carries 16 bytes per cycle, and counting the partial last chunk of each of the ten sub-streams of a code-block, the coders stall only above about 8 coded bits per sample over both lanes. Full-scale code-blocks at low planes (5 to 6 kB over both lanes) exceed that, and then a code-block takes longer than 300 cycles but nothing is lost. The sustained workload uses coefficients at realistic rates, and a full-scale case checks that the stalls lose nothing.
 
@@ -75,7 +75,7 @@ The 11-bit slope code is resolved by 11 bisection passes, so ``ITER_LIMIT`` runs
 
 For ``n = 512`` that is 3,536 cycles against the 3,700 allowed, with ``dec_ready`` high. Because a window closes its half, the next window's last entry comes at least 256 cycles after the previous one's, so a window queued behind a full one ends within 3,536 - 256 + T(n) cycles of its own last entry, which is 3,500 for ``n = 1``.
 
-Two slope buffers keep full rate while each window after a window of ``n`` code-blocks holds at least ``T(n) / 75`` code-blocks (48 after a full window), since four coders deliver a code-block every 75 cycles. A shorter window makes the slope unit hold the coders' hand-off until a buffer is free. The hold is counted in ``STALL_CYCLES`` and loses nothing.
+Two slope buffers keep full rate while each window after a window of ``n`` code-blocks holds at least ``T(n) / 75`` code-blocks (48 after a full window), since four coders deliver a code-block every 75 cycles. Two coders deliver one every 150 cycles, so there the bound is ``T(n) / 150`` (24 after a full window). A shorter window makes the slope unit hold the coders' hand-off until a buffer is free. The hold is counted in ``STALL_CYCLES`` and loses nothing.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -123,7 +123,7 @@ The BIST enable reaches every bank's ``A_BIST_EN``, and ``A_BIST_CLK`` is tied t
 Floorplan
 ---------
 
-The die is a 1.6:1 rectangle, wider than tall, sized from the first synthesis at 62% starting utilization (standard-cell area with scan flops over the core less the SRAMs and their halos). Every SRAM is placed R0 or MX, so that the Metal5 straps cross its Metal4 supply stripes. Facing pin edges share an 80 um channel with narrow halos on the pin side, which leaves at least 60 um of rows for the capture registers, write pipeline and BIST compare logic. Elsewhere macros keep 20 um halos. Data flows west to east: the input strip and the pool on the west, the crossbar column beside it, the slope tables along the north edge, the coders below them as four horizontal slices, and the engine and egress at the east end. The physical specification gives the region sizes from the synthesized area.
+The die is a 1.6:1 rectangle, wider than tall, sized from the first synthesis at 62% starting utilization (standard-cell area with scan flops over the core less the SRAMs and their halos). Every SRAM is placed R0 or MX, so that the Metal5 straps cross its Metal4 supply stripes. Facing pin edges share an 80 um channel with narrow halos on the pin side, which leaves at least 60 um of rows for the capture registers, write pipeline and BIST compare logic. Elsewhere macros keep 20 um halos. Data flows west to east: the input strip and the pool on the west, the crossbar column beside it, the slope tables along the north edge, the coders below them, and the engine and egress at the east end. The physical specification gives the region sizes from the synthesized area.
 
 Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps, with a Metal5 and TopMetal1 core ring. TopMetal2 belongs to the chip. The supply enters at five TopMetal1 taps per rail at (W/4, H/4), (3W/4, H/4), (W/2, H/2), (W/4, 3H/4) and (3W/4, 3H/4).
 

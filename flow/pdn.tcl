@@ -13,24 +13,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid: Metal1 rails and TopMetal1 straps up, in a Metal5 and TopMetal1 ring. The
-# TopMetal1 pairs of 10 um every 100 um cover 20%, and the Metal5 pairs of 5 um every 100 um
-# below them 10%.
+# TopMetal1 pairs of 10 um every 100 um cover 20%.
 set tm1_width 10.0
 set tm1_pitch 100.0
-set m5_width 5.0
-set m5_pitch 100.0
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths {5.0 5.0} -spacings {2.0 2.0} -core_offsets {2.0}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -offset 40.0 -spacing 10.0 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
-
-# The Metal5 straps run parallel to the rails, which pdngen takes for unconnected channels
-# when both are in one grid, so they form a grid of their own that joins TopMetal1.
-define_pdn_grid -name straps -voltage_domains CORE
-add_pdn_stripe -grid straps -layer Metal5 -width $m5_width -pitch $m5_pitch -offset 50.0 -spacing 10.0 -extend_to_core_ring
-add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
 # SRAMs: Metal5 straps across their Metal4 supply stripes, tied up to TopMetal1
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} \
@@ -40,6 +31,57 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+
+# The block is fed at five points a rail, so the current spreads across the die on horizontal
+# metal. Without Metal5 straps the drop under BIST at 1.25 times its load was 3.4%. Metal5 straps
+# from pdngen either cut rails of the other net off from TopMetal1 (one grid) or put a second
+# via array on the rails' own stacks (two grids), so they are drawn here: 5 um wide, centred on
+# a rail of their own net, where they merge with that rail's via stacks under every TopMetal1
+# strap of the net and stay clear of the stacks of the other net 3.78 um away. Pairs repeat
+# every 30.24 um (33% of Metal5) and stop 4 um short of each SRAM.
+proc draw_rail_straps {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set layer [[ord::get_db_tech] findLayer Metal5]
+    set core [$block getCoreArea]
+    set rail [expr {round(3.78 * $dbu)}]
+    set half [expr {round(2.5 * $dbu)}]
+    set gap [expr {round(4.0 * $dbu)}]
+    set shortest [expr {round(120.0 * $dbu)}]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+    }
+    set count 0
+    foreach {net_name first} {VSS 8 VDD 11} {
+        set net [$block findNet $net_name]
+        set swire [odb::dbSWire_create $net ROUTED]
+        for {set k $first} {[$core yMin] + $k * $rail + $half < [$core yMax] - $rail} {incr k 8} {
+            set y [expr {[$core yMin] + $k * $rail}]
+            set cuts {}
+            foreach box $macros {
+                if {[$box yMin] - $gap < $y + $half && [$box yMax] + $gap > $y - $half} {
+                    lappend cuts [list [expr {[$box xMin] - $gap}] [expr {[$box xMax] + $gap}]]
+                }
+            }
+            set x [$core xMin]
+            foreach cut [lsort -integer -index 0 $cuts] {
+                lassign $cut left right
+                if {$left - $x >= $shortest} {
+                    odb::dbSBox_create $swire $layer $x [expr {$y - $half}] $left [expr {$y + $half}] STRIPE
+                    incr count
+                }
+                set x [expr {max($x, $right)}]
+            }
+            if {[$core xMax] - $x >= $shortest} {
+                odb::dbSBox_create $swire $layer $x [expr {$y - $half}] [$core xMax] [expr {$y + $half}] STRIPE
+                incr count
+            }
+        }
+    }
+    puts "pdn: $count Metal5 straps drawn along the rails"
+}
+draw_rail_straps
 
 # Supply taps, for sign-off's drop analysis: a VDD tap on the TopMetal1 strap nearest each of
 # the five points, and its VSS tap on the neighbouring VSS strap at the same height

@@ -71,12 +71,48 @@ proc place_capture_registers {} {
 }
 set captured [place_capture_registers]
 
+# The TAP and its reset are fenced in a strip over their pins. Left free, the BIST results
+# pulled them 2 mm north, and the bypassed trst_n then missed its bound into tdo.
+proc fence_tap {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set xs {}
+    foreach name {tms tdi tdo trst_n} {
+        set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+        lappend xs [$box xMin] [$box xMax]
+    }
+    set core [$block getCoreArea]
+    set x0 [expr {[tcl::mathfunc::min {*}$xs] - 40 * $dbu}]
+    set x1 [expr {[tcl::mathfunc::max {*}$xs] + 40 * $dbu}]
+    set y0 [$core yMin]
+    set y1 [expr {$y0 + 100 * $dbu}]
+    set region [odb::dbRegion_create $block tap_region]
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region tap_group]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match {u_tap.*} [$inst getName]] || [string match {u_tck_reset.*} [$inst getName]]} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    puts "place: $count TAP cells fenced in ([expr {$x0 / $dbu}] [expr {$y0 / $dbu}]) to ([expr {$x1 / $dbu}] [expr {$y1 / $dbu}])"
+}
+fence_tap
+
 # first placement, which the chains follow
 global_placement -timing_driven -density 0.70
 foreach flop $captured { $flop setPlacementStatus PLACED }
 
 # Chains in columns of 25 um. None may end on the first stage of a synchronizer.
 stitch_scan_chains clk 25.0 {*.meta_q*} $flow_dir/3_place.chains
+
+# the reset synchronizers' nets get balanced trees ahead of the repairs
+source flow/reset_tree.tcl
+build_reset_trees
+
+# lockup latches, their ties and the tree buffers onto the supply nets
+global_connect
 
 # slew, load and fanout, with the buffer tree of scan_en
 estimate_parasitics -placement
@@ -90,6 +126,7 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement
+global_connect
 
 estimate_parasitics -placement
 report_worst_slack -max

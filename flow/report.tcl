@@ -2,9 +2,21 @@
 
 source flow/setup.tcl
 read_stage $::env(STAGE)
+set stage_number [string index $::env(STAGE) 0]
+
+# Behind the tree the port budgets follow the clocks' mean arrival
+if {$stage_number >= 4} { set ::clock_tree_built 1 }
 read_sdc constraints/$::env(MODE).sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$stage_number >= 4} { set_propagated_clock [all_clocks] }
+
+if {$stage_number >= 6} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} elseif {$stage_number == 5} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 
 set out $::env(REPORT_DIR)/$::env(STAGE).$::env(MODE)
 report_checks -corner slow -path_delay max -group_path_count 300 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 > $out.setup.rpt

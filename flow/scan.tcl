@@ -220,17 +220,21 @@ proc stitch_scan_chains {core_clock column_width avoid_end chain_file} {
     }
 
     # A lockup latch loads the flop before it outside scan too, so no change of domain may
-    # follow a synchronizer's first stage: such a flop trades places with the one before it.
+    # follow a synchronizer's first stage: the nearest earlier flop of the same domain that is
+    # no first stage moves to the end of the run.
     for {set i 1} {$i < [llength $order] - 1} {incr i} {
         set here [lindex $order $i]
         if {[lindex $here 1 0] eq [lindex $order $i+1 1 0]} continue
         if {![matches_any [plain_name [lindex $here 0]] $avoid_end]} continue
-        set before [lindex $order $i-1]
-        if {[lindex $before 1] ne [lindex $here 1] || [matches_any [plain_name [lindex $before 0]] $avoid_end]} {
+        for {set j [expr {$i - 1}]} {$j >= 0} {incr j -1} {
+            set candidate [lindex $order $j]
+            if {[lindex $candidate 1] ne [lindex $here 1]} { set j -1; break }
+            if {![matches_any [plain_name [lindex $candidate 0]] $avoid_end]} break
+        }
+        if {$j < 0} {
             error "scan: no flop to trade places with [plain_name [lindex $here 0]]"
         }
-        lset order $i $before
-        lset order $i-1 $here
+        set order [linsert [lreplace $order $j $j] $i $candidate]
     }
 
     # an end that falls on a synchronizer's first stage moves back a flop or two

@@ -110,6 +110,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and SRAM LEF files")
     parser.add_argument("--area", required=True, help="the floorplan's area record")
     parser.add_argument("--chains", help="the scan chain file, once the chains are stitched")
+    parser.add_argument("--taps", help="the supply taps that the grid stage wrote")
+    parser.add_argument("--signoff", help="the sign-off configuration whose power sources must equal the taps")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -195,6 +197,22 @@ def main():
         print("NOTE  scan chains not checked: no chain file given")
     else:
         check_chains(args.chains, design, sizes)
+
+    # supply taps: sign-off's sources are the grid's own taps
+    if args.taps and args.signoff:
+        import tomllib
+        taps = {"VDD": [], "VSS": []}
+        for line in read(args.taps).splitlines():
+            if line and not line.startswith("#"):
+                net, layer, x, y = line.split()
+                taps[net].append([layer, round(float(x), 2), round(float(y), 2)])
+        with open(args.signoff, "rb") as handle:
+            sources = tomllib.load(handle).get("power", {}).get("sources", {})
+        stated = {net: [[layer, round(x, 2), round(y, 2)] for layer, x, y in sources.get(net, [])] for net in taps}
+        check(len(taps["VDD"]) == 5 and stated == taps, "sign-off supply sources equal the five taps of each rail",
+              f"taps {taps}, sign-off {stated}" if stated != taps else "")
+    else:
+        print("NOTE  supply taps not checked: no taps or sign-off file given")
 
     print(f"{len(failures)} failed")
     return 1 if failures else 0

@@ -5,7 +5,8 @@ patience = 4
 
 [files]
 synth = "build/synth/mopti_htbc.v"
-def = "build/flow/3_place.def"
+def = "build/flow/7_final.def"
+gds = "build/flow/7_final.gds"
 
 # Four modes, each with its own case analysis, and func first as the main mode
 [[mode]]
@@ -89,5 +90,5 @@ reason = "lockup latches between the clock domains of a scan chain"
 # each VSS tap on the strap beside its VDD one, as flow/pdn.tcl writes them to build/flow/2_pdn.taps
 [power]
 mode = "func"
-sources.VDD = [["TopMetal1", 1180.16, 717.80], ["TopMetal1", 3480.16, 717.80], ["TopMetal1", 2280.16, 1435.61], ["TopMetal1", 1180.16, 2153.41], ["TopMetal1", 3480.16, 2153.41]]
-sources.VSS = [["TopMetal1", 1160.16, 717.80], ["TopMetal1", 3460.16, 717.80], ["TopMetal1", 2260.16, 1435.61], ["TopMetal1", 1160.16, 2153.41], ["TopMetal1", 3460.16, 2153.41]]
+sources.VDD = [["TopMetal1", 880.16, 570.38], ["TopMetal1", 2780.16, 570.38], ["TopMetal1", 1780.16, 1140.77], ["TopMetal1", 880.16, 1711.15], ["TopMetal1", 2780.16, 1711.15]]
+sources.VSS = [["TopMetal1", 860.16, 570.38], ["TopMetal1", 2760.16, 570.38], ["TopMetal1", 1760.16, 1140.77], ["TopMetal1", 860.16, 1711.15], ["TopMetal1", 2760.16, 1711.15]]
