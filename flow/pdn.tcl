@@ -38,7 +38,8 @@ pdngen
 # via array on the rails' own stacks (two grids), so they are drawn here: 5 um wide, centred on
 # a rail of their own net, where they merge with that rail's via stacks under every TopMetal1
 # strap of the net and stay clear of the stacks of the other net 3.78 um away. Pairs repeat
-# every 30.24 um (33% of Metal5) and stop 4 um short of each SRAM.
+# every 30.24 um (33% of Metal5) and stop 12 um short of each SRAM, whose own grid reaches out
+# to the TopMetal1 strap beside its edge.
 proc draw_rail_straps {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -46,7 +47,7 @@ proc draw_rail_straps {} {
     set core [$block getCoreArea]
     set rail [expr {round(3.78 * $dbu)}]
     set half [expr {round(2.5 * $dbu)}]
-    set gap [expr {round(4.0 * $dbu)}]
+    set gap [expr {round(12.0 * $dbu)}]
     set shortest [expr {round(120.0 * $dbu)}]
     set macros {}
     foreach inst [$block getInsts] {
