@@ -84,8 +84,9 @@ timing:
 image:
 	DEF=$(FLOW_DIR)/3_place.def IMAGE=doc/images/placed.png QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit scripts/layout_image.tcl
 
+CHECK_DEF ?= $(FLOW_DIR)/3_place.def
 check:
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --area $(FLOW_DIR)/1_floorplan.area \
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --area $(FLOW_DIR)/1_floorplan.area \
 	    --chains $(FLOW_DIR)/3_place.chains $(addprefix --lef ,$(LEFS)) \
 	    --taps $(FLOW_DIR)/2_pdn.taps --signoff signoff/mopti_htbc.toml
 
@@ -147,7 +148,7 @@ ir-drop:
 # Every own check runs, and the target fails if any of them failed
 own-checks: $(FLOW_DIR)/7_final.gds
 	status=0; for target in check equiv-final scan-sim xcheck hold-area ir-drop; do \
-	    $(MAKE) --no-print-directory $$target || { echo "own check $$target FAILED"; status=1; }; \
+	    $(MAKE) --no-print-directory $$target CHECK_DEF=$(FLOW_DIR)/7_final.def || { echo "own check $$target FAILED"; status=1; }; \
 	done; exit $$status
 
 # The whole sign-off on the final layout, from whatever stages are out of date

@@ -1,7 +1,7 @@
 Verification
 ============
 
-The top-level testbench (``mopti_htbc_tb``) drives Mopti-HTBC only at its ports and checks it against the interface specification and the reference model. It instantiates the block once as ``dut`` with its default parameters and never looks inside it, so that the same bench can run on the RTL and on the synthesized and routed netlists. Its expectations come from the specifications and the reference model alone, never from the RTL.
+The top-level testbench (``mopti_htbc_tb``) drives Mopti-HTBC only at its ports and checks it against the interface specification and the reference model. It instantiates the block once as ``dut``, passing on its own ``NUM_CODERS`` parameter (2, the block's default), and never looks inside it, so that the same bench can run on the RTL and on the synthesized and routed netlists. Its expectations come from the specifications and the reference model alone, never from the RTL.
 
 Structure
 ---------
@@ -122,7 +122,7 @@ Readings of the specification
 Where the interface specification leaves room, the testbench takes these readings:
 
 * ``ITER_LIMIT`` clamps the written field ``[3:0]``, so a write of 0xFFFFFFF7 stores 7.
-* Bits of a register outside its fields read as zero, so ``CAPABILITY`` reads 0x10 plus the number of coders (0x14 at four coders and 0x12 at two). The testbench takes the number from the ``NUM_CODERS`` parameter of the instance it tests and checks the register against it at the start of every run that sends traffic. The same number gives the size of a half of the pool when the testbench bounds the coder rounds.
+* Bits of a register outside its fields read as zero, so ``CAPABILITY`` reads 0x10 plus the number of coders (0x14 at four coders and 0x12 at two). The testbench takes the number from its own ``NUM_CODERS`` parameter, which it passes to the block, and checks the register against it at the start of every run that sends traffic. The same number gives the size of a half of the pool when the testbench bounds the coder rounds.
 * A register access acknowledged before a core reset is complete, and the reset clears the register (a repeated write is also accepted). An access acknowledged after the reset was carried out after it.
 * ``WINDOWS_DONE`` and ``LAST_THRESHOLD`` keep their values through a BIST run, as the register file does, while the window number restarts at 0.
 * ``EVENTS.BIST_DROPPED`` is checked only for runs that meet work in flight.
@@ -151,7 +151,7 @@ Run                  Result  Figures and notes
 ``bist_coupling``    pass    bank 5 (B1) named, fail map 0x00020
 ===================  ======  ============================================================
 
-All twelve runs take about 8 s of wall time together on the RTL. The same bench built against the RTL at four coders also passes all twelve runs (``samples_per_cycle`` 14.14, ``codeblock_cycles`` 297, ``truncation_cycles`` 3,567). The top-level bench is not run on a netlist: it reads the coder count from the RTL's parameter, and a build of the flat synthesized netlist with the simulator had not finished after 25 minutes. The netlists are covered by the sign-off's own gate simulation, the equivalence proofs and the scan shift and reset X simulations instead.
+All twelve runs take about 8 s of wall time together on the RTL. With ``NUM_CODERS`` at four (an earlier form of this bench that read the count from the instance), all twelve runs also passed (``samples_per_cycle`` 14.14, ``codeblock_cycles`` 297, ``truncation_cycles`` 3,567). The top-level bench is not run on a netlist by the project: a build of the flat synthesized netlist with the simulator had not finished after 25 minutes. The netlists are covered by the sign-off's own gate simulation, the equivalence proofs and the scan shift and reset X simulations instead.
 
 The ``extremes`` run first failed on the RTL. Under ``strm_ready`` back-pressure the SigProp and MagRef sub-streams of lane 1 of one or two code-blocks lost or doubled a bit from some byte on. The refinement pass held the coefficient quads only six quads before the next line-pair overwrote the stripe in use, which is less than the latency of the hold itself. At two coders the existing ``backpressure`` run failed the same way. Both pass since the hold comes four quads after the pass's need.
 

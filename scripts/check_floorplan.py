@@ -235,7 +235,7 @@ def check_chains(path, design, sizes):
         for _ in range(64):
             drivers = [(inst, pin) for inst, pin in design["nets"].get(net, [])
                        if pin in OUTPUTS.get(components.get(inst, {}).get("master"), ())]
-            if len(drivers) != 1 or not re.match(r"sg13g2_(buf|dlygate|inv)_", components[drivers[0][0]]["master"]):
+            if len(drivers) != 1 or not re.match(r"sg13g2_(buf_|dlygate4sd|inv_)", components[drivers[0][0]]["master"]):
                 break
             inverted ^= components[drivers[0][0]]["master"].startswith("sg13g2_inv_")
             net = net_of.get((drivers[0][0], "A"))
@@ -272,7 +272,7 @@ def check_chains(path, design, sizes):
             if SYNC_FIRST.search(before):
                 broken.append(f"lockup after the synchronizer's first stage {before}")
             latch = [inst for inst, pin in design["nets"].get(into, []) if pin == "Q" and components.get(inst, {}).get("master") == "sg13g2_dllrq_1"]
-            if not latch or source(net_of.get((latch[0], "D"))) != out or net_of.get((latch[0], "GATE_N")) != net_of.get((before, "CLK")):
+            if not latch or source(net_of.get((latch[0], "D"))) != out or source(net_of.get((latch[0], "GATE_N"))) != source(net_of.get((before, "CLK"))):
                 broken.append(f"lockup {before} to {after}")
             else:
                 lockups += 1

@@ -1,7 +1,10 @@
 // Top-level testbench of Mopti-HTBC
 `timescale 1ns/1ps
 
-module mopti_htbc_tb;
+module mopti_htbc_tb #(
+  // The block's default coder count; override both together to run another build
+  parameter int NUM_CODERS = 2
+);
   import htbc_tb_pkg::*;
 
   // Case storage limits
@@ -101,7 +104,9 @@ module mopti_htbc_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
-  mopti_htbc dut (
+  mopti_htbc #(
+    .NUM_CODERS(NUM_CODERS)
+  ) dut (
     .clk        (clk),
     .host_clk   (host_clk),
     .tck        (tck),
@@ -259,8 +264,7 @@ module mopti_htbc_tb;
 
   // Traffic state
 
-  // Read from the instance because the block may be built with 2 to 4 coders
-  int num_coders = dut.NUM_CODERS;
+  int num_coders = NUM_CODERS;
 
   // Coefficient source
   bit          source_on = 0;
