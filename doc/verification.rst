@@ -1,7 +1,7 @@
 Verification
 ============
 
-The top-level testbench (``mopti_htbc_tb``) drives Mopti-HTBC only at its ports and checks it against the interface specification and the reference model. It instantiates the block once as ``dut``, passing on its own ``NUM_CODERS`` parameter (2, the block's default), and never looks inside it, so that the same bench can run on the RTL and on the synthesized and routed netlists. Its expectations come from the specifications and the reference model alone, never from the RTL.
+The top-level testbench (``mopti_htbc_tb``) drives Mopti-HTBC only at its ports and checks it against the interface specification and the reference model. It instantiates the block once as ``dut`` with its default parameters and never looks inside it, so that the same bench can run on the RTL and on the synthesized and routed netlists. Its expectations come from the specifications and the reference model alone, never from the RTL.
 
 Structure
 ---------
@@ -122,7 +122,7 @@ Readings of the specification
 Where the interface specification leaves room, the testbench takes these readings:
 
 * ``ITER_LIMIT`` clamps the written field ``[3:0]``, so a write of 0xFFFFFFF7 stores 7.
-* Bits of a register outside its fields read as zero, so ``CAPABILITY`` reads 0x10 plus the number of coders (0x14 at four coders and 0x12 at two). The testbench takes the number from its own ``NUM_CODERS`` parameter, which it passes to the block, and checks the register against it at the start of every run that sends traffic. The same number gives the size of a half of the pool when the testbench bounds the coder rounds.
+* Bits of a register outside its fields read as zero, so ``CAPABILITY`` reads 0x10 plus the number of coders (0x14 at four coders and 0x12 at two). The testbench expects the block's default of two coders, or the count given with ``+num_coders=N`` for another build, and checks the register against it at the start of every run that sends traffic. The same number gives the size of a half of the pool when the testbench bounds the coder rounds.
 * A register access acknowledged before a core reset is complete, and the reset clears the register (a repeated write is also accepted). An access acknowledged after the reset was carried out after it.
 * ``WINDOWS_DONE`` and ``LAST_THRESHOLD`` keep their values through a BIST run, as the register file does, while the window number restarts at 0.
 * ``EVENTS.BIST_DROPPED`` is checked only for runs that meet work in flight.

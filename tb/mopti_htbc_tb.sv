@@ -1,10 +1,7 @@
 // Top-level testbench of Mopti-HTBC
 `timescale 1ns/1ps
 
-module mopti_htbc_tb #(
-  // The block's default coder count; override both together to run another build
-  parameter int NUM_CODERS = 2
-);
+module mopti_htbc_tb;
   import htbc_tb_pkg::*;
 
   // Case storage limits
@@ -104,9 +101,7 @@ module mopti_htbc_tb #(
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
-  mopti_htbc #(
-    .NUM_CODERS(NUM_CODERS)
-  ) dut (
+  mopti_htbc dut (
     .clk        (clk),
     .host_clk   (host_clk),
     .tck        (tck),
@@ -264,7 +259,9 @@ module mopti_htbc_tb #(
 
   // Traffic state
 
-  int num_coders = NUM_CODERS;
+  // The block's default of two coders; a build with another count runs with +num_coders=N
+  int num_coders = 2;
+  initial void'($value$plusargs("num_coders=%d", num_coders));
 
   // Coefficient source
   bit          source_on = 0;
