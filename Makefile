@@ -19,7 +19,7 @@ LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 
 export FLOW_DIR NETLIST FLOW_SDC THREADS
 
-.PHONY: help synth floorplan pdn place cts grt route final gds timing image check signoff-early signoff \
+.PHONY: help synth floorplan pdn place cts grt route eco final gds timing image check signoff-early signoff \
     equiv equiv-final scan-sim xcheck hold-area ir-drop own-checks clean-flow FORCE
 .SUFFIXES:
 
@@ -33,6 +33,7 @@ help:
 	@echo "make cts        clock trees and hold repair ($(FLOW_DIR)/4_cts.odb)"
 	@echo "make grt        SRAM antenna diodes, global route and repair ($(FLOW_DIR)/5_grt.odb)"
 	@echo "make route      fill and detailed routing ($(FLOW_DIR)/6_route.odb)"
+	@echo "make eco        timing repair on the routed, extracted database ($(FLOW_DIR)/6_eco.odb)"
 	@echo "make final      final netlist and database ($(FLOW_DIR)/7_final.odb, .def, .v)"
 	@echo "make gds        GDS merged with the kit's cells ($(FLOW_DIR)/7_final.gds)"
 	@echo "make check      the floorplan and scan checks on the placed layout"
@@ -81,8 +82,11 @@ timing:
 	done
 	cat $(FLOW_DIR)/timing/$(TIMING_STAGE).*.summary
 
+IMAGE_DEF ?= $(FLOW_DIR)/3_place.def
+IMAGE ?= doc/images/placed.png
+VIEW ?= placed
 image:
-	DEF=$(FLOW_DIR)/3_place.def IMAGE=doc/images/placed.png QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit scripts/layout_image.tcl
+	DEF=$(IMAGE_DEF) IMAGE=$(IMAGE) VIEW=$(VIEW) QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit scripts/layout_image.tcl
 
 CHECK_DEF ?= $(FLOW_DIR)/3_place.def
 check:
@@ -108,8 +112,12 @@ route: $(FLOW_DIR)/6_route.odb
 $(FLOW_DIR)/6_route.odb: $(call stamps,$(FLOW_DIR)/5_grt.odb flow/route.tcl $(STAGE_INPUTS))
 	$(call pnr_run,flow/route.tcl,$(FLOW_DIR)/6_route.log)
 
+eco: $(FLOW_DIR)/6_eco.odb
+$(FLOW_DIR)/6_eco.odb: $(call stamps,$(FLOW_DIR)/6_route.odb flow/eco.tcl $(STAGE_INPUTS))
+	$(call pnr_run,flow/eco.tcl,$(FLOW_DIR)/6_eco.log)
+
 final: $(FLOW_DIR)/7_final.odb
-$(FLOW_DIR)/7_final.odb: $(call stamps,$(FLOW_DIR)/6_route.odb flow/final.tcl $(STAGE_INPUTS))
+$(FLOW_DIR)/7_final.odb: $(call stamps,$(FLOW_DIR)/6_eco.odb flow/final.tcl $(STAGE_INPUTS))
 	$(call pnr_run,flow/final.tcl,$(FLOW_DIR)/7_final.log)
 
 # The GDS merge reads the DEF with absolute LEF paths and takes every cell from the kit's GDS

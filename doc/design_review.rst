@@ -188,3 +188,67 @@ The changes S1 to S4, the canonical slot order of the slope entry and the beat-c
 The reader also found that the crossbar can deliver one quad in the cycle that ``coder_hold`` rises and three after it, so the coders keep room for four. The changes to the slope entry, the stall handling and the truncation timing held (the worst queued window is one of ``NUM_CODERS`` code-blocks, 3,514 cycles).
 
 Left open by the plan and settled in the specifications: the reset minimum lengths (200 ns for each reset), repeated or out-of-order descriptor indices (the block numbers code-blocks itself and flags a mismatch), windows over 512 code-blocks (closed at 512 and flagged), cleanup planes 0 and 15 (empty refinement passes, and nothing significant), a TAP or core reset during a BIST run (the run continues, or is abandoned), the log-slope offset for small weights (``doc/rate_control.rst``), and the frame-store writer's handling of ``strm_ready`` (it must not wait for decisions).
+
+Review of the two-coder build
+-----------------------------
+
+The build at two coders, the release stages of the datapath reset and the earlier refinement hold were reviewed by a reader given only the requirements and the changed specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 25 20 13
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - Two coders may still exceed what the sign-off fits on one machine (about 150,000 cells at 130 nm), since each coder is far larger than planned.
+     - high
+     - None in this pass. The two-coder build measures 195,366 cells; the whole sign-off was run on it (``runs/010_first_signoff.rst``).
+     - synthesis (``build/synth/units.txt``), the sign-off run
+     - run, see the record
+   * - D2
+     - Two coders give 6.83 samples per cycle against the 6.37 of 4:2:2. A window with an odd count codes its last round with one coder idle, so odd windows under 15 code-blocks fall below 4:2:2, and a refinement hold stalls both coders.
+     - medium
+     - Not fixed. The condition on window sizes is not yet stated in the specification.
+     - bench run ``workload`` (7.18 samples per cycle at realistic rates)
+     - open
+   * - D3
+     - If the refinement hold's trail were counted from the cleanup, the hold could stop the cleanup before the line-pair the pass waits for, a deadlock.
+     - medium
+     - The trail counts from the pass's own need (the stripe and pair it works on), not from the cleanup.
+     - bench runs ``extremes`` and ``backpressure`` (SigProp and MagRef packers held mid-stripe), at two and four coders
+     - pass
+   * - D4
+     - A BIST start pending through a core reset raises ``dp_hold`` a few cycles after the datapath leaves reset, so the budget port can take one budget that the BIST run then drops, and every later window is truncated against the next one.
+     - medium
+     - Not fixed in this pass. Holding both readies low while a start is pending would close it.
+     - no test yet
+     - open
+   * - D5
+     - The count of the new reset synchronizers was written for four coders.
+     - low
+     - The control specification gives ``NUM_CODERS`` + 2.
+     - reading
+     - fixed
+   * - D6
+     - Statements sized for four coders (the stall threshold of the stream port, the crossbar stall example, the end of the BIST hold) would lead a test to the wrong value.
+     - low
+     - Rewritten for the two coders built.
+     - reading; bench run ``bist`` (readies low for 2,572 clocks)
+     - fixed
+   * - D7
+     - The timing of the new reset paths was not stated.
+     - low
+     - Their release is timed as recovery and removal on ``clk``. The path from the BIST hold through a bypass input exists only with ``test_mode`` free, and the flow's constraints give it a false path with its reason.
+     - sign-off checks ``crossings`` and ``slack``
+     - see ``runs/010_first_signoff.rst``
+   * - D8
+     - Leaving test mode with a 0 shifted into a release stage resets its unit alone for a cycle or two.
+     - low
+     - ``rst_n`` must be applied for its minimum length after SCAN ends, as for the three domain synchronizers.
+     - not tested
+     - open

@@ -214,7 +214,7 @@ MBIST bits   Meaning
 ``[31:28]``  zero
 ===========  ==================================================================
 
-Banks are numbered 0 to 3 for pool half A (A0 to A3), 4 to 7 for half B, 8 to 13 for slope buffer X (X0 to X5) and 14 to 19 for buffer Y. A run applies March C- to every SRAM at once through its BIST port and takes about 2,600 core clocks. The datapath is held in reset from the start of a run to its end, so work in flight is dropped, ``EVENTS.BIST_DROPPED`` is set and the window number restarts at 0. The register file keeps its values. The status is carried to ``tck`` through synchronizers, so it should be read once a few TCK cycles have passed after done.
+Banks are numbered 0 to 3 for pool half A (A0 to A3), 4 to 7 for half B, 8 to 13 for slope buffer X (X0 to X5) and 14 to 19 for buffer Y. A run applies March C- to every SRAM at once through its BIST port and takes about 2,600 core clocks. The datapath is held in reset from the start of a run until two core clocks after its end, so work in flight is dropped, ``EVENTS.BIST_DROPPED`` is set and the window number restarts at 0. The register file keeps its values. The status is carried to ``tck`` through synchronizers, so it should be read once a few TCK cycles have passed after done.
 
 Scan ports (south)
 ------------------
@@ -227,4 +227,4 @@ Signal              Dir   Width  Meaning
 ``scan_out``        out   16     chain outputs
 ==================  ====  =====  ===========================================================
 
-Scan works while SCAN is the TAP's instruction (``test_mode`` high). Then the reset synchronizers are bypassed by their reset pins and the clock gates are opened by ``scan_en``. Shift runs all three clocks at 50 MHz in phase. The chain order and lengths are a hand-off file of the layout.
+Scan works while SCAN is the TAP's instruction (``test_mode`` high). Then the reset synchronizers are bypassed by their reset pins and the clock gates are opened by ``scan_en``. Shift runs all three clocks at 50 MHz in phase. The chain order and lengths are a hand-off file of the layout. When SCAN ends, the synchronizers hold whatever was shifted into them, so all three resets must be applied for their minimum lengths before normal operation.

@@ -47,7 +47,7 @@ The code-block that closes a window also closes its half, so the next window sta
 Stalls in the crossbar
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Bank 0 serves a different coder every cycle, so in one cycle its capture register holds coder 0's quad, its read data is coder 1's and its address is coder 2's. A stall therefore cannot simply freeze the crossbar: the capture register, which has no enable because the read path has only about 0.5 ns to spare, would load coder 1's word into coder 0's slot. Instead a stall stops the rotation counter and the addresses first, and every read carries an advance bit and its coder number down the read pipeline with its data. A coder advances only on a quad whose advance bit is set. Up to three reads are in flight when a coder raises ``coder_hold``, so each coder keeps room for three more quads.
+Bank 0 serves a different coder every cycle, so in one cycle its capture register holds coder 0's quad, its read data is coder 1's and its address is coder 2's. (That is at four coders. At two, a bank's pipeline holds coder 0's read, coder 1's and an idle slot, and the same rule applies.) A stall therefore cannot simply freeze the crossbar: the capture register, which has no enable because the read path has only about 0.5 ns to spare, would load coder 1's word into coder 0's slot. Instead a stall stops the rotation counter and the addresses first, and every read carries an advance bit and its coder number down the read pipeline with its data. A coder advances only on a quad whose advance bit is set. Up to three reads are in flight when a coder raises ``coder_hold``, so each coder keeps room for three more quads.
 
 Slope entries and decisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -64,7 +64,7 @@ Coder time
 
 A code-block is 256 quads, one per cycle. The last stripe's refinement (32 stripe columns at two per cycle, 16 cycles), the termination of the five sub-streams and the hand-off of lengths and distortions take at most 44 more, so a coder needs at most 300 cycles per code-block. Four coders then code 4 x 1024 / 300 = 13.65 samples per cycle. 2160p60 4:4:4 needs 3840 x 2160 x 3 x 60 / 156.25 MHz = 9.55 samples per cycle, and two coders (6.8) keep 2160p60 4:2:2 (6.4). The block as built has two coders, so it meets 4:2:2 and misses the 13.6 samples per cycle of four. The input port brings 16 samples per cycle, so it never limits.
 
-The 300 cycles hold while the stream port keeps up. It carries 16 bytes per cycle, and counting the partial last chunk of each of the ten sub-streams of a code-block, the coders stall only above about 8 coded bits per sample over both lanes. Full-scale code-blocks at low planes (5 to 6 kB over both lanes) exceed that, and then a code-block takes longer than 300 cycles but nothing is lost. The sustained workload uses coefficients at realistic rates, and a full-scale case checks that the stalls lose nothing.
+The 300 cycles hold while the stream port keeps up. It carries 16 bytes per cycle, and counting the partial last chunk of each of the ten sub-streams of a code-block, the coders stall only above about 8 coded bits per sample over both lanes at four coders, and about 17.5 at the two built. Full-scale code-blocks at low planes (5 to 6 kB over both lanes) exceed that, and then a code-block takes longer than 300 cycles but nothing is lost. The sustained workload uses coefficients at realistic rates, and a full-scale case checks that the stalls lose nothing.
 
 Truncation
 ~~~~~~~~~~

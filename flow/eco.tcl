@@ -1,0 +1,39 @@
+# Stage 6b: timing ECO on the routed database, with extracted parasitics
+
+source flow/setup.tcl
+read_stage 6_route
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# Repairs stand in an incremental route, so only the nets they touch are routed again
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+detailed_route -output_drc $flow_dir/6_eco.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+check_antennas -report_file $flow_dir/6_eco.antenna.rpt
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_design_area
+write_stage 6_eco
