@@ -28,20 +28,21 @@ narrow halos inside the channels and the rows there count as free. ``flow/floorp
 =============================================  =====================
 Quantity                                       Value
 =============================================  =====================
-Cells after synthesis (``NUM_CODERS`` = 2)     340,796
-Flops, all but 9 swapped to scan flops         68,272
-Cell area with scan flops                      6,739,614 um2
+Cells after synthesis (``NUM_CODERS`` = 2)     195,366
+Flops, all but 9 swapped to scan flops         36,984
+Cell area with scan flops                      3,761,915 um2
 SRAM area with halos                           2,007,013 um2
-Core area                                      12,885,902 um2
-Core                                           4,551.36 x 2,831.22 um
-Die                                            4,591.36 x 2,871.22 um
-Starting utilization                           62.0%
+Core area                                      8,084,607 um2
+Die                                            3,646.72 x 2,281.54 um
+Starting utilization                           61.9%
 =============================================  =====================
+
+These are the figures of the frozen RTL (see RTL freeze below).
 
 The SRAM rows set a lower bound on the width. The input strip (110 um), the pool with its halos
 (824.48 um), the crossbar column (95 um), three slope banks with their halos (1,869.44 um) and the
 margin give 2,919.44 um, which at 1.6:1 is the 2,920 x 1,840 um die of a 110,000-cell design. The
-present RTL needs far more area, so the die follows the cells and the SRAMs keep their places
+present RTL needs more area, so the die follows the cells and the SRAMs keep their places
 against the west and north edges.
 
 SRAMs and channels
@@ -77,7 +78,12 @@ capture register is therefore put by the flow in the channel row nearest its ``A
 global placement, and held there until the rest is placed. With that the worst read path met setup
 with 0.30 ns to spare at placement, where it had missed by 1.33 ns when the placer chose.
 
-The units are not fenced. In the last run the timing-driven placer put the coefficient ingress in
+The units are not fenced, except the TAP and its reset synchronizer, which are held in a strip
+100 um tall over their pins on the south edge. Fencing the coders in columns was tried and made
+timing far worse, because the placer kept every unfenced cell, their repair buffers included, out
+of the fences (``runs/009_two_coders_to_gds.rst``).
+
+The description below is of the last four-coder placement. In the last run the timing-driven placer put the coefficient ingress in
 the west strip, the pool's registers in its channels, the crossbar and distributor beside the pool,
 the slope unit, the truncation engine and the slope-table logic under the slope tables, and the
 stream egress and the budget FIFO toward the east edge. The two coders spread over the rest and
@@ -253,3 +259,25 @@ Exceptions
 
 The BIST enable is the second broadcast stage of each bank (``u_mbist.g_bank[k]...u_bank.en_q``),
 which drives that bank's ``A_BIST_EN``, so mode ``bist`` holds all twenty at 1.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c525f51 with ``NUM_CODERS`` = 2. Later RTL changes need a reason from a
+report, a review or a failing test. The outline that follows from it, for the limits:
+
+=============================================  ================================================
+Quantity                                       Value
+=============================================  ================================================
+Standard-cell area, scan flops counted         3,761,915 um2 (195,366 cells)
+Die at 62% starting utilization and 1.6:1      3,646.72 x 2,281.54 um, core from (20.16, 22.68) um
+VDD taps on TopMetal1 (x, y in um)             (880.16, 570.38), (2,780.16, 570.38),
+                                               (1,780.16, 1,140.77), (880.16, 1,711.15),
+                                               (2,780.16, 1,711.15)
+VSS taps on TopMetal1                          20 um west of each VDD tap, at the same height
+=============================================  ================================================
+
+The taps stand at (W/4, H/4), (3W/4, H/4), (W/2, H/2), (W/4, 3H/4) and (3W/4, 3H/4), each on the
+TopMetal1 strap of its net nearest that point, as ``flow/pdn.tcl`` writes them to
+``build/flow/2_pdn.taps``. The floorplan check fails if the sign-off configuration's supply
+sources differ from them.

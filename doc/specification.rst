@@ -128,3 +128,8 @@ The die is a 1.6:1 rectangle, wider than tall, sized from the first synthesis at
 Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps, with a Metal5 and TopMetal1 core ring. TopMetal2 belongs to the chip. The supply enters at five TopMetal1 taps per rail at (W/4, H/4), (3W/4, H/4), (W/2, H/2), (W/4, 3H/4) and (3W/4, 3H/4).
 
 The static drop limit is 2% at 1.25 times the highest of three loads (full-rate coding, scan shift, BIST on all twenty SRAMs), which is 1.6% (19 mV) at the load itself. BIST alone draws about 20 x 72.6 uW/MHz x 156.25 MHz = 227 mW in the SRAMs. The chip's own grid above this block takes its own share of the 2%, so the chip integration notes state the block's measured drop.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c525f51, with ``NUM_CODERS`` = 2. Later RTL changes need a reason from a report, a review or a failing test. The physical specification (section RTL freeze) gives the standard-cell area, the die and the five supply taps that follow from it.

@@ -11,3 +11,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 007_sram_liberty,place,-1.055,-371.193,-0.251,-,-,8562445,uncommitted
 007_sram_liberty,place,0.302,0.000,-0.262,-,-,8554014,uncommitted
 008_four_coders,place,0.298,0.000,-0.268,-,-,8923582,042728b
+009a_tree_at_four_coders,cts,-1.540,-1594.900,0.100,-,-,9110273,026ce2d
+009b_coder_fences,place,-17.184,-70705.000,-,-,-,-,uncommitted
+009c_pdngen_rail_straps,route,-,-,-,-,58937,-,uncommitted
+009d_two_coders,route,-1.680,-95.450,-1.930,78,0,5708489,8d59322
+010_eco,eco,0.352,0.000,-0.061,-,0,-,c9a37e3
