@@ -50,3 +50,22 @@ at the west edge, about 800 um from the nearest supply tap, where the eight pool
 
 A second sign-off run, without the DRC and LVS decks (``--only function,logic,timing,layout,
 project``), was started on the repaired layout with nothing else running beside it.
+
+Run 010b, on the repaired layout, had passed by the time of this record: lock, design, bench,
+size, coverage, equiv, antenna, gatesim (24 items, the bench on the synthesized and routed
+netlists), mutants (two survivors, 26 and 28, both in the BIST controller), placement, grid,
+macros, parasitics and corners. It failed structure (the allow entries above), rtl (344 line-buffer
+registers of the cleanup passes whose next state the check cannot match, while the equivalence
+proof passes), electrical and slack::
+
+    fail setup/func/slow_1p08V_125C: -2.0915 ns, u_slope_table.g_bank[10].u_bank.dout[2] to
+         u_trunc_engine.lane_len[0][0][8]; 314 of 76425 endpoints miss
+    fail hold/func/slow_1p08V_125C: -0.80161 ns, u_mbist.g_bank[9].g_slope.u_bank.addr_q[3] to
+         u_slope_table.g_bank[1].u_bank.u_macro/A_BIST_ADDR[3]; 5 of 76413 endpoints miss
+    fail slew/func/slow_1p08V_125C: 336 pins over; worst u_slope_table._1727_/A2 4.929 ns
+    fail capacitance/func/slow_1p08V_125C: 183 pins over; worst load_slew69380/X 723.6 fF
+
+The project's own report on the same layout gave +0.35 ns setup, so the ECO's repair did not see
+what the sign-off's extraction (maximum RC) sees around the slope tables, where global routing
+had its worst overflow. The remaining checks (crossings, routing, clocks, power, IR and the SDC
+checks) had not ended when this record was written.
