@@ -225,9 +225,9 @@ The build at two coders, the release stages of the datapath reset and the earlie
    * - D4
      - A BIST start pending through a core reset raises ``dp_hold`` a few cycles after the datapath leaves reset, so the budget port can take one budget that the BIST run then drops, and every later window is truncated against the next one.
      - medium
-     - Not fixed in this pass. Holding both readies low while a start is pending would close it.
-     - no test yet
-     - open
+     - The synchronized start request holds the datapath as well as the run flag does, so after a core reset with a start pending the readies stay low into the run.
+     - bench run ``resets`` (a core reset right after the MBIST Update-IR, with budgets and coefficients offered from its end: readies first rise on ``clk`` edge 2,578, the BIST passes and the case codes after the run; on the earlier RTL the readies rose on edge 5)
+     - fixed
    * - D5
      - The count of the new reset synchronizers was written for four coders.
      - low
@@ -238,7 +238,7 @@ The build at two coders, the release stages of the datapath reset and the earlie
      - Statements sized for four coders (the stall threshold of the stream port, the crossbar stall example, the end of the BIST hold) would lead a test to the wrong value.
      - low
      - Rewritten for the two coders built.
-     - reading; bench run ``bist`` (readies low for 2,572 clocks)
+     - reading; bench run ``bist`` (readies low for 2,574 clocks since D4)
      - fixed
    * - D7
      - The timing of the new reset paths was not stated.

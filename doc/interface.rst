@@ -8,25 +8,25 @@ This document gives what is seen at the ports and registers. The coding itself i
 Clocks and resets
 -----------------
 
-=============  ==========  ========  ============================================
-Clock          Port        Period    Logic
-=============  ==========  ========  ============================================
-core           ``clk``     6.4 ns    datapath, register file, memory BIST
-host           ``host_clk`` 20 ns    host side of the register port
-test           ``tck``     40 ns     TAP controller
-=============  ==========  ========  ============================================
+=============  ============  ========  ============================================
+Clock          Port          Period    Logic
+=============  ============  ========  ============================================
+core           ``clk``       6.4 ns    datapath, register file, memory BIST
+host           ``host_clk``  20 ns     host side of the register port
+test           ``tck``       40 ns     TAP controller
+=============  ============  ========  ============================================
 
 The three clocks are mutually asynchronous. Each has its own active-low reset, asserted asynchronously and released through a two-stage synchronizer on its own clock. The TAP controller's state, instruction and ``test_mode`` registers are the exception: ``trst_n`` clears them directly and its release is timed against ``tck`` like any TAP input.
 
-===============  ==========================================================================  ==============
-Reset            What it clears                                                              Minimum length
-===============  ==========================================================================  ==============
-``rst_n``        every core-domain register: pool, coders, slope tables' control, truncation  200 ns
+===============  ===========================================================================  ==============
+Reset            What it clears                                                               Minimum length
+===============  ===========================================================================  ==============
+``rst_n``        every core-domain register: pool, coders, slope tables' control, truncation   200 ns
                  engine, egress, register file, memory BIST; the core side of the register
                  port. SRAM contents are not cleared.
-``host_rst_n``   the host side of the register port                                          200 ns
-``trst_n``       the TAP controller (instruction register to IDCODE, ``test_mode`` low)       200 ns
-===============  ==========================================================================  ==============
+``host_rst_n``   the host side of the register port                                           200 ns
+``trst_n``       the TAP controller (instruction register to IDCODE, ``test_mode`` low)        200 ns
+===============  ===========================================================================  ==============
 
 200 ns is ten host clocks, five TCK periods and 31 core clocks. It covers every synchronizer on the way (two stages of the receiving clock, and the core reset's path into the host domain) and the register port's four-phase handshake, so each reset may be applied alone or together with the others, at any point of a transfer.
 
@@ -93,16 +93,16 @@ Signal           Dir   Width  Meaning
 ``strm_last``    out   1      the last chunk of that sub-stream
 ===============  ====  =====  ===============================================================
 
-==========  ==========  ===================================================================
-Tag bits    Field       Meaning
-==========  ==========  ===================================================================
-``[8:0]``   index       code-block number within its window
-``[10:9]``  window      window number, 0 to 3 in turn from reset
-``[11]``    lane        0 or 1
-``[14:12]`` sub-stream  0 MagSgn, 1 MEL, 2 VLC, 3 SigProp, 4 MagRef, 5 VLC head
-``[18:15]`` plane       the lane's cleanup plane
-==========  ==========  ===================================================================
-
+===========  ==========  ===================================================================
+Tag bits     Field       Meaning
+===========  ==========  ===================================================================
+``[8:0]``    index       code-block number within its window
+``[10:9]``   window      window number, 0 to 3 in turn from reset
+``[11]``     lane        0 or 1
+``[14:12]``  sub-stream  0 MagSgn, 1 MEL, 2 VLC, 3 SigProp, 4 MagRef, 5 VLC head
+``[18:15]``  plane       the lane's cleanup plane
+===========  ==========  ===================================================================
+ 
 Every lane of every code-block sends all six sub-streams, each ended by exactly one chunk with ``strm_last`` high. The VLC head holds the first two VLC bytes made, which carry Scup, so it can only leave once the cleanup pass has ended. The VLC sub-stream holds the VLC bytes from the third on, and they leave as they are made. An empty sub-stream is one chunk of count 0 with ``strm_last`` high. The chunks of one sub-stream leave in byte order, and each sub-stream's bytes leave in the order they are made. The chunks of different sub-streams, lanes and code-blocks interleave in an order that is free. Unused bytes of ``strm_data`` are zero.
 
 The frame-store writer forms each code-block's segments from the sub-streams of the lane and pass count that its decision names. The cleanup segment is MagSgn, then MEL, then the VLC bytes reversed, then the VLC head reversed. The refinement segment is SigProp, then the MagRef bytes reversed. The coding specification gives the exact forms for one, two and three passes.
@@ -214,7 +214,7 @@ MBIST bits   Meaning
 ``[31:28]``  zero
 ===========  ==================================================================
 
-Banks are numbered 0 to 3 for pool half A (A0 to A3), 4 to 7 for half B, 8 to 13 for slope buffer X (X0 to X5) and 14 to 19 for buffer Y. A run applies March C- to every SRAM at once through its BIST port and takes about 2,600 core clocks. The datapath is held in reset from the start of a run until two core clocks after its end, so work in flight is dropped, ``EVENTS.BIST_DROPPED`` is set and the window number restarts at 0. The register file keeps its values. The status is carried to ``tck`` through synchronizers, so it should be read once a few TCK cycles have passed after done.
+Banks are numbered 0 to 3 for pool half A (A0 to A3), 4 to 7 for half B, 8 to 13 for slope buffer X (X0 to X5) and 14 to 19 for buffer Y. A run applies March C- to every SRAM at once through its BIST port and takes about 2,600 core clocks. The datapath is held in reset from the core clock edge at which the start request leaves its synchronizer until two core clocks after the run's end, so work in flight is dropped, ``EVENTS.BIST_DROPPED`` is set and the window number restarts at 0. The register file keeps its values. A start request that is still raised when a core reset ends starts a run at once, and the datapath stays in reset from the end of the core reset through that run, so no budget or coefficient is taken in between. The status is carried to ``tck`` through synchronizers, so it should be read once a few TCK cycles have passed after done.
 
 Scan ports (south)
 ------------------

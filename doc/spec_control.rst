@@ -22,7 +22,7 @@ The top has one ``reset_sync`` per domain (``core_rst_n``, ``host_side_rst_n`` a
 
     datapath_rst_n = core_rst_n and (test_mode or not dp_hold)
 
-``dp_hold`` comes from a flop in the BIST controller. ``datapath_rst_n`` does not reach the datapath flops directly. It feeds ``NUM_CODERS`` + 2 more ``reset_sync`` instances (four in the two-coder build), one for each coder (``g_coder_reset[k]``), one for the coefficient side (ingress, distributor, pool and crossbar) and one for the rate side (slope unit, slope table, budget ingress, truncation engine and stream egress). Each of these asserts at once and releases two ``clk`` edges later, close to its own flops, so that the release only has to cross one coder or one side within a period. The layout builds a balanced buffer tree on each of their outputs. The datapath therefore leaves reset two cycles after ``core_rst_n`` and two cycles after ``dp_hold`` falls, which only lengthens the idle time around a BIST run. In test mode every bypass passes its pin, so the reset pin alone drives the datapath reset, because ``dp_hold`` is then just another scan flop. The register file, the core side of the register port and the BIST controller use ``core_rst_n``, so a BIST run leaves the registers alone.
+``dp_hold`` is the OR of the BIST controller's run flag and its synchronized start request, both flops. ``datapath_rst_n`` does not reach the datapath flops directly. It feeds ``NUM_CODERS`` + 2 more ``reset_sync`` instances (four in the two-coder build), one for each coder (``g_coder_reset[k]``), one for the coefficient side (ingress, distributor, pool and crossbar) and one for the rate side (slope unit, slope table, budget ingress, truncation engine and stream egress). Each of these asserts at once and releases two ``clk`` edges later, close to its own flops, so that the release only has to cross one coder or one side within a period. The layout builds a balanced buffer tree on each of their outputs. The datapath therefore leaves reset two cycles after ``core_rst_n`` and two cycles after ``dp_hold`` falls, which only lengthens the idle time around a BIST run. In test mode every bypass passes its pin, so the reset pin alone drives the datapath reset, because ``dp_hold`` is then just another scan flop. The register file, the core side of the register port and the BIST controller use ``core_rst_n``, so a BIST run leaves the registers alone.
 
 Register port
 -------------
@@ -130,7 +130,7 @@ close      2       1             no operation before ``bist_en`` falls
 exit       4       0             the last compares land, then done, ``dp_hold`` low
 =========  ======  ============  ===========================================================
 
-``dp_hold`` is high for 2,569 cycles, and a run takes 2,571 core clocks from the synchronized start request to ``done``. The SRAM datasheet asks for both ports to be idle for at least one cycle before and after ``A_BIST_EN`` changes. At every bank the functional port is idle from the enter phase on, because the datapath is in reset, and it stays idle for at least two cycles after ``bist_en`` has fallen, because the datapath leaves reset only two cycles after the end of the exit phase. The BIST port is idle in the open and close phases. A core reset clears ``bist_en`` and every other BIST control at once, and the datapath is then in reset too, so no port is active around that change.
+``dp_hold`` is high for 2,571 cycles, from the synchronized start request, which holds the datapath two cycles before the run flag does, and a run takes 2,571 core clocks from the synchronized start request to ``done``. Because the start request counts, a request still raised when a core reset ends holds the datapath from that reset's end into the run it starts, so the budget port cannot take a budget that the run would then drop. The SRAM datasheet asks for both ports to be idle for at least one cycle before and after ``A_BIST_EN`` changes. At every bank the functional port is idle from the enter phase on, because the datapath is in reset, and it stays idle for at least two cycles after ``bist_en`` has fallen, because the datapath leaves reset only two cycles after the end of the exit phase. The BIST port is idle in the open and close phases. A core reset clears ``bist_en`` and every other BIST control at once, and the datapath is then in reset too, so no port is active around that change.
 
 The sequencer's operation goes through two broadcast stages. The first is shared, and the second is one register set per bank (``mbist_bank``), placed next to its SRAM. The wrapper registers ``A_DOUT``, so the read data of an operation that the sequencer issues in cycle ``c`` is seen at the bank in cycle ``c + 4``. A shared four-stage pipeline carries the compare enable and the expected value to that cycle. Each bank compares its read word against all zeros or all ones in its own compare register and folds the result into a sticky fail bit, which is cleared at the start of every run. At the end of the run the twenty fail bits become the fail map, their OR the fail bit and the lowest-numbered failing bank the first failing bank. All banks are tested in parallel, so lowest-numbered is the only order that can be defined.
 

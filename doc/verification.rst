@@ -26,7 +26,7 @@ Every decision is compared in full with the model, in order. Some rules are also
 
 Window numbers run on from one case to the next until a core reset or a BIST run restarts them at 0, and the testbench shifts the model's window numbers to match. ``WINDOWS_DONE``, ``LAST_THRESHOLD`` and ``STATUS[3:2]`` are checked after each case from the decisions seen.
 
-While ``rst_n`` is low, ``coef_ready``, ``bud_ready``, ``strm_valid`` and ``dec_valid`` must all be low, and after its release ``coef_ready`` and ``bud_ready`` must rise within 8 core clocks. The testbench also holds them to the exact edge. The core reset passes the two stages of its synchronizer and then the two stages of the datapath's own release, and both ready flops rise in the first cycle after that, so both must rise on the fifth rising ``clk`` edge after ``rst_n`` rises. For the same reason a BIST run holds both readies low for exactly 2,572 core clocks (the 2,569 cycles of ``dp_hold`` and three of release). ``host_ack`` must be low while ``host_rst_n`` is low and from three and a half host clocks after ``rst_n`` falls (the core reset reaches the host side through a two-stage synchronizer) until ``rst_n`` rises. ``host_ack`` may change only on a rising edge of ``host_clk``, and ``tdo`` must be low outside Shift-IR and Shift-DR and while ``trst_n`` is low. Outputs are judged only from 100 ns after the power-on reset has been asserted, because the netlist runs start from random states.
+While ``rst_n`` is low, ``coef_ready``, ``bud_ready``, ``strm_valid`` and ``dec_valid`` must all be low, and after its release ``coef_ready`` and ``bud_ready`` must rise within 8 core clocks. The testbench also holds them to the exact edge. The core reset passes the two stages of its synchronizer and then the two stages of the datapath's own release, and both ready flops rise in the first cycle after that, so both must rise on the fifth rising ``clk`` edge after ``rst_n`` rises. For the same reason a BIST run holds both readies low for exactly 2,574 core clocks (the 2,571 cycles of ``dp_hold``, counted from the synchronized start request, and three of release). The one exception to the 8-clock rule is a core reset that ends with a BIST start pending: the readies then first rise on the 2,578th ``clk`` edge after ``rst_n`` rises (two synchronizer stages for the reset, two for the start request, then the hold). ``host_ack`` must be low while ``host_rst_n`` is low and from three and a half host clocks after ``rst_n`` falls (the core reset reaches the host side through a two-stage synchronizer) until ``rst_n`` rises. ``host_ack`` may change only on a rising edge of ``host_clk``, and ``tdo`` must be low outside Shift-IR and Shift-DR and while ``trst_n`` is low. Outputs are judged only from 100 ns after the power-on reset has been asserted, because the netlist runs start from random states.
 
 Runs
 ----
@@ -40,12 +40,18 @@ Run                  What it checks                                             
                      inputs high; every byte and decision; the count registers. Prints    carry plane and window (S2, S4)
                      ``samples_per_cycle`` and ``codeblock_cycles``.
 ``truncation``       windows of 512, 1 and 4 code-blocks at ``ITER_LIMIT`` 11, then 512   R6, R7, window of 512 without a close
-                     (closed by the count), 4 and 4. Prints ``truncation_cycles``.        bit, ``STALL_CYCLES`` write
-                     Checks no loss, ``STALL_CYCLES`` non-zero and cleared by a write,
+                     (closed by the count), 4 and 4. Prints ``truncation_cycles``.        bit, ``STALL_CYCLES`` write, window
+                     Checks no loss, ``STALL_CYCLES`` non-zero and cleared by a write,    announcements
                      ``SLOPE_STALL`` and ``WINDOW_LONG`` set and cleared one at a time.
+                     Then the window of one code-block is sent eight times with the
+                     budgets held back. Two windows fill the slope buffers, two wait
+                     in the coder, two fill the pool, and the fifth announcement waits
+                     for the first window's number, so the port must stop right after
+                     the first beat of the seventh window (the ingress buffer holds
+                     two beats). All eight decisions follow once the budgets come.
 ``bist``             MBIST through the TAP, status while running and after,               BIST time, R9 (datapath usable after)
                      ``STATUS.BIST_RUNNING``, registers kept, ``coef_ready`` and
-                     ``bud_ready`` low for exactly 2,572 core clocks, a second MBIST
+                     ``bud_ready`` low for exactly 2,574 core clocks, a second MBIST
                      load in mid-run that must not restart it, and a case coded after
                      the run. Prints ``bist_cycles``.
 ``bist_fault``       a stuck-at cell planted in one SRAM model (``+sram_fault``); fail,   failing bank readable through the TAP
@@ -69,10 +75,16 @@ Run                  What it checks                                             
                      weight 0, planes 0 and 15, equal planes on both lanes (equal
                      lengths), reserved bits set, budgets of 0 and of everything,
                      ``CTRL.ENABLE`` cleared inside and between code-blocks
-``resets``           each reset alone in mid-traffic, transfers and accesses in the       reset rules of the interface, R10, S1
-                     first cycle after each reset, all resets together at 200 ns,
-                     ``host_rst_n`` and all resets in each of 12 host cycles of a write,
-                     ``trst_n`` and ``rst_n`` during a BIST run
+``resets``           each reset alone in mid-traffic, transfers and accesses in the       reset rules of the interface, R10, S1,
+                     first cycle after each reset, all resets together at 200 ns,         BIST start pending through a core reset
+                     ``host_rst_n`` and all resets in each of 12 host cycles of a write,  (D4)
+                     ``trst_n`` and ``rst_n`` during a BIST run, and ``rst_n`` applied
+                     just after the MBIST load. In that last case the readies stay low
+                     from the release until the run's hold ends and rise on the
+                     2,578th ``clk`` edge after ``rst_n`` (two stages each for the
+                     reset and the start request, then the 2,574 clocks of the hold),
+                     BIST passes, and the case offered from the release is coded
+                     after the run.
 ``bist_midtraffic``  MBIST loaded in the middle of a code-block and in the middle of a    R9
                      window's decisions: nothing of that work follows, ``BIST_DROPPED``
                      is set, BIST passes and a case codes correctly from window 0
@@ -80,7 +92,7 @@ Run                  What it checks                                             
                      and stalls of up to 300 cycles, ``dec_ready`` high 60 %, gaps on      at the extremes
                      ``coef_valid``: every byte and decision, the count registers
 ``bist_coupling``    a coupling fault in pool bank B1 (``+sram_fault_aggressor``) with    March C- order, failing bank readable
-                     its victim below the aggressor, which only the descending element   through the TAP
+                     its victim below the aggressor, which only the descending element    through the TAP
                      M3 finds; BIST must name exactly bank 5
 ===================  ===================================================================  ==========================================
 

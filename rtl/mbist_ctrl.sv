@@ -329,7 +329,9 @@ module mbist_ctrl (
   assign fail = result_fail_q;
   assign first_bank = result_first_q;
   assign fail_map = result_map_q;
-  assign dp_hold = running_q;
+  // A pending start holds the datapath too, so that no budget is taken between a core
+  // reset and the run that the still-raised request then starts
+  assign dp_hold = running_q || start_sync;
   assign dropped = first_cycle_q;
 
 endmodule

@@ -296,6 +296,7 @@ module mopti_htbc_tb;
 
   // Budget source
   bit          budget_late = 0;
+  bit          budget_hold = 0;
   int          budget_delay_max = 0;
   int          budget_next = 0;
   longint      budget_due [MAX_WINDOWS];
@@ -356,6 +357,7 @@ module mopti_htbc_tb;
   bit          coef_ready_seen = 0;
   bit          bud_ready_seen = 0;
   logic        rst_n_sampled = 1;
+  bit          start_pending_at_release = 0;
 
   function automatic int key_of(int sub, int lane, int window, int index);
     return (sub << 12) | (lane << 11) | ((window % 4) << 9) | index;
@@ -697,7 +699,7 @@ module mopti_htbc_tb;
 
   task automatic drive_budget();
     bit offer;
-    offer = source_on && budget_next < budget_count;
+    offer = source_on && budget_next < budget_count && !budget_hold;
     if (offer && budget_late && !(bud_valid && !s_bud_fire)) begin
       offer = window_closed[budget_next] && cycle >= budget_due[budget_next];
     end
@@ -751,7 +753,7 @@ module mopti_htbc_tb;
 
     // coef_ready and bud_ready rise within 8 core clocks of the reset's release
     if (judge && rst_n && !rst_n_sampled) begin
-      ready_watch = 1;
+      ready_watch = !start_pending_at_release;
       ready_watch_cycles = 0;
       coef_ready_seen = 0;
       bud_ready_seen = 0;
@@ -784,20 +786,34 @@ module mopti_htbc_tb;
   localparam int RELEASE_EDGES = 2 + 2 + 1;
   localparam int READY_EDGE_AFTER_RESET = RELEASE_EDGES;
 
+  // dp_hold holds the datapath in reset for 2,571 cycles from the edge at which
+  // the start request leaves its synchronizer, and the datapath's release then
+  // takes three more edges, as after a core reset
+  localparam int BIST_HOLD_CYCLES = 2571 + RELEASE_EDGES - 2;
+
+  // A BIST start still raised when rst_n rises passes its own two stages once
+  // the core reset's two have released them, and the run's hold follows
+  localparam int READY_EDGE_AFTER_PENDING_START = 2 + 2 + BIST_HOLD_CYCLES;
+
   always @(posedge rst_n) begin
     int coef_edge;
     int bud_edge;
+    int expected_edge;
+    int last_edge;
     coef_edge = 0;
     bud_edge = 0;
-    for (int edge_number = 1; edge_number <= READY_AFTER_RESET && rst_n; edge_number++) begin
+    expected_edge = start_pending_at_release ? READY_EDGE_AFTER_PENDING_START : READY_EDGE_AFTER_RESET;
+    last_edge = expected_edge + READY_AFTER_RESET - READY_EDGE_AFTER_RESET;
+    for (int edge_number = 1; edge_number <= last_edge && rst_n; edge_number++) begin
       @(posedge clk);
       #0.001;
       if (coef_edge == 0 && coef_ready === 1'b1) coef_edge = edge_number;
       if (bud_edge == 0 && bud_ready === 1'b1) bud_edge = edge_number;
     end
-    if (judge && rst_n && (coef_edge != READY_EDGE_AFTER_RESET || bud_edge != READY_EDGE_AFTER_RESET)) begin
-      report_error($sformatf("after rst_n rose, coef_ready rose on clk edge %0d and bud_ready on edge %0d, expected edge %0d",
-                             coef_edge, bud_edge, READY_EDGE_AFTER_RESET));
+    if (judge && rst_n && (coef_edge != expected_edge || bud_edge != expected_edge)) begin
+      report_error($sformatf("after rst_n rose%s, coef_ready rose on clk edge %0d and bud_ready on edge %0d, expected edge %0d",
+                             start_pending_at_release ? string'(" with a BIST start pending") : string'(""),
+                             coef_edge, bud_edge, expected_edge));
     end
   end
 
@@ -947,6 +963,7 @@ module mopti_htbc_tb;
     coef_gap_percent = 0;
     budget_late = 0;
     budget_delay_max = 0;
+    budget_hold = 0;
   endtask
 
   // Checks of the count registers once a case has drained
@@ -1118,6 +1135,81 @@ module mopti_htbc_tb;
     check_events(value & ~(1 << EVENT_WINDOW_LONG), 32'h0000_001F, "EVENTS after clearing WINDOW_LONG");
     host.write_register(REG_EVENTS, 32'h0000_001F);
     check_events(0, 32'hFFFF_FFFF, "EVENTS after clearing all");
+
+    single_block_windows();
+  endtask
+
+  // Replaces the session's traffic with copies of one window of the loaded
+  // case. Each copy expects the window's own decisions under its own number.
+  task automatic repeat_window(input int window, input int copies);
+    int          first;
+    int          size;
+    logic [63:0] sent [MAX_SEQUENCE];
+    logic [63:0] decided [MAX_SEQUENCE];
+    logic [31:0] budget;
+    first = 0;
+    for (int w = 0; w < window; w++) begin
+      first += window_size_hint(w);
+    end
+    size = window_size_hint(window);
+    budget = budgets_mem[1 + window];
+    for (int i = 0; i < size; i++) begin
+      sent[i] = sequence_mem[1 + first + i];
+      decided[i] = decisions_mem[1 + first + i];
+    end
+    for (int copy = 0; copy < copies; copy++) begin
+      for (int i = 0; i < size; i++) begin
+        sequence_mem[1 + copy * size + i] = sent[i];
+        decisions_mem[1 + copy * size + i] = decided[i];
+        decisions_mem[1 + copy * size + i][10:9] = 2'(copy);
+      end
+      budgets_mem[1 + copy] = budget;
+    end
+    sequence_count = copies * size;
+    decision_count = copies * size;
+    budget_count = copies;
+  endtask
+
+  localparam int PORT_QUIET_CYCLES = 1000;
+
+  // Eight windows of the one code-block of window 1, with the budgets held
+  // back. Windows 0 and 1 fill the two slope buffers, the result of window 2
+  // waits in the coder's result register, window 3 stays in the coder, and
+  // windows 4 and 5 fill the two halves of the pool. Window 4 has the number
+  // of window 0, so its announcement waits and the last beat of window 5 is
+  // held back. The two-entry ingress buffer takes that beat and the first one
+  // of window 6, and the port stops there until the first budget comes.
+  localparam int HELD_BLOCKS = 6;
+  localparam int HELD_BEATS = 1;
+
+  task automatic single_block_windows();
+    int progress;
+    int quiet;
+    start_session("truncation");
+    repeat_window(1, 8);
+    set_iter_limit();
+    budget_hold = 1;
+    send_all();
+
+    progress = -1;
+    quiet = 0;
+    while (quiet < PORT_QUIET_CYCLES && send_next < sequence_count) begin
+      @(negedge clk);
+      if (send_next * 64 + beat != progress) begin
+        progress = send_next * 64 + beat;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+    if (send_next != HELD_BLOCKS || beat != HELD_BEATS) begin
+      report_error($sformatf("with the budgets held back, the coefficient port took %0d code-blocks and %0d beats, expected %0d and %0d",
+                             send_next, beat, HELD_BLOCKS, HELD_BEATS));
+    end
+
+    budget_hold = 0;
+    wait_drained(20000);
+    check_counts();
   endtask
 
   // Size of a window as the sequence frames it
@@ -1139,10 +1231,6 @@ module mopti_htbc_tb;
     end
     return index;
   endfunction
-
-  // dp_hold holds the datapath in reset for the 2,569 cycles of a run, and the
-  // datapath's release then takes three more edges, as after a core reset
-  localparam int BIST_HOLD_CYCLES = 2569 + RELEASE_EDGES - 2;
 
   task automatic run_bist(input bit fault);
     bist_status_t status;
@@ -1702,6 +1790,41 @@ module mopti_htbc_tb;
     host.expect_register(REG_STATUS, 32'h0, 32'h2, "STATUS.BIST_RUNNING after the core reset");
     tap.load_ir(IR_IDCODE);
     run_case("short", 30000);
+    check_counts();
+
+    // MBIST loaded while the core reset is applied
+    bist_start_pending_in_reset();
+  endtask
+
+  // rst_n falls in the core clock after Update-IR, before the start request can
+  // reach the core, so the request is still raised when the reset ends. The run
+  // then starts at once, and the traffic offered from the release must wait for
+  // its end.
+  task automatic bist_start_pending_in_reset();
+    bist_status_t status;
+    bit           finished;
+    int           updates;
+    updates = tap.update_ir_count;
+    fork
+      tap.load_ir(IR_MBIST);
+      begin
+        while (tap.update_ir_count == updates) @(negedge clk);
+        rst_n = 0;
+        #0.002;
+        drop_traffic();
+        start_pending_at_release = 1;
+        #(RESET_MIN_NS);
+        start_session("short");
+        send_all();
+        @(negedge clk);
+        rst_n = 1;
+      end
+    join
+    wait_bist_done(status, finished);
+    check_bist_pass(status, "memory BIST started by a request pending through rst_n");
+    start_pending_at_release = 0;
+    tap.load_ir(IR_IDCODE);
+    wait_drained(30000);
     check_counts();
   endtask
 
