@@ -20,7 +20,7 @@ LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 export FLOW_DIR NETLIST FLOW_SDC THREADS
 
 .PHONY: help synth floorplan pdn place cts grt route eco final gds timing image check signoff-early signoff \
-    equiv equiv-final scan-sim xcheck hold-area ir-drop own-checks clean-flow FORCE
+    handoff equiv equiv-final scan-sim xcheck hold-area ir-drop own-checks clean-flow FORCE
 .SUFFIXES:
 
 help:
@@ -36,6 +36,7 @@ help:
 	@echo "make eco        timing repair on the routed, extracted database ($(FLOW_DIR)/6_eco.odb)"
 	@echo "make final      final netlist and database ($(FLOW_DIR)/7_final.odb, .def, .v)"
 	@echo "make gds        GDS merged with the kit's cells ($(FLOW_DIR)/7_final.gds)"
+	@echo "make handoff    GDS, LEF, netlist, SPEF, SDC and Liberty for integration ($(HANDOFF_DIR))"
 	@echo "make check      the floorplan and scan checks on the placed layout"
 	@echo "make own-checks equivalence, scan shift, reset X check, hold area and IR drop on the final layout"
 	@echo "make signoff    the whole sign-off of the final layout, then the own checks"
@@ -128,6 +129,16 @@ gds: $(FLOW_DIR)/7_final.gds
 $(FLOW_DIR)/7_final.gds: $(call stamps,$(FLOW_DIR)/7_final.odb scripts/def2gds.py)
 	python3 scripts/def2gds.py --def $(FLOW_DIR)/7_final.def --map $(PLATFORM)/sg13g2.map \
 	    $(addprefix --lef ,$(LEFS)) $(addprefix --gds ,$(KIT_GDS)) --top mopti_htbc --out $@
+
+# Hand-off views: LEF, netlist and SPEF, the SDC of each mode, and Liberty a corner at a time
+HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_VIEWS = physical sdc_func sdc_shift sdc_capture sdc_bist lib_slow lib_fast
+handoff: $(FLOW_DIR)/7_final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/7_final.gds $(HANDOFF_DIR)/mopti_htbc.gds
+	for view in $(HANDOFF_VIEWS); do \
+	    HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$$view $(call pnr_run,flow/handoff.tcl,$(HANDOFF_DIR)/$$view.log) || exit 1; \
+	done
 
 # Equivalence of the synthesized and the final netlist with the RTL
 equiv: $(NETLIST)

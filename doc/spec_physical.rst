@@ -50,8 +50,12 @@ SRAMs and channels
 
 Every SRAM is placed R0 or MX. Their pins are all on the bottom edge, so R0 faces them down and MX
 faces them up, and the Metal5 straps of the grid run across their Metal4 supply stripes. Two SRAMs
-whose pin edges face each other share an 80 um channel. Their halos are 10 um on the pin edge, which
-leaves 60 um of rows for the read capture registers, the write pipeline and the BIST compare logic.
+whose pin edges face each other share a channel, 80 um wide in the pool and 160 um in the slope
+tables. Their halos are 10 um on the pin edge, which leaves 60 um (140 um) of rows for the read
+capture registers, the write pipeline and the BIST compare logic. Six slope banks face each slope
+channel, and their nets can only leave it along its length. With 80 um the global router found
+some 1,900 nets for 1,440 tracks at the channel's west mouth, and with 120 um 1,080 nets for 810
+tracks. Since the rows of a channel count as free, the wider channels leave the die as it was.
 Every other edge keeps a 20 um halo, and neighbouring SRAMs stand 20 um apart so that their halos
 meet. No row runs under an SRAM or its halo.
 
@@ -60,7 +64,7 @@ Block           Size with halos              Arrangement
 ==============  ===========================  ============================================================
 Pool            824.48 x 1,370.24 um         Eight 256x64 banks in four pairs, A_j (R0) above B_j (MX),
                                              pair 0 at the bottom. Placed at x = 110 um, centred in height.
-Slope tables    1,869.44 x 695.12 um         Twelve 256x48 banks in four rows of three. Buffer X takes the
+Slope tables    1,869.44 x 855.12 um         Twelve 256x48 banks in four rows of three. Buffer X takes the
                                              top two rows and Y the two below, banks 0 to 2 of each in the
                                              upper row (R0) and 3 to 5 in the lower (MX). Placed against
                                              the north edge at x = 1,029.48 um.
@@ -199,8 +203,13 @@ Clocking
 
 The three clocks enter near the middle of the south edge, so the tree of ``clk`` reaches the west and
 east port registers alike. Port budgets count from the mean clock arrival at the block's registers.
-The SRAM clock pins will be scheduled about 0.4 ns ahead of their capture registers by the clock
-tree stage. That gives the read paths more room and saves hold buffers at the SRAM inputs.
+The SRAM clock pins are scheduled about 0.4 ns ahead of their capture registers by the clock tree
+stage. Each SRAM's clock pins move three buffers up their branch, and a buffer of their own (8x
+drive) stands beside them, so the long branch drives one input per SRAM and the pins see a sharp
+edge. Where a branch would then drive more than eight inputs, the SRAM buffers on it share one more
+buffer. That gives the read paths more room and saves hold buffers at the SRAM inputs. Hung straight
+on the branch, the pins saw edges of up to 1.2 ns at the typical corner against the SRAM's 0.48 ns
+limit, and two branches drove 14 and 10 inputs.
 
 Modes
 -----

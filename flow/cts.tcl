@@ -5,8 +5,8 @@ read_stage 3_place
 read_constraints
 set_dont_use $dont_use_cells
 set_routing_layers -signal Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # IHP's Liberty allows a fanout of 8, and that binds the tree's leaves too
@@ -39,6 +39,46 @@ proc advance_sram_clocks {levels} {
     puts "cts: $moved SRAM clock pins moved up $levels buffers"
 }
 advance_sram_clocks 3
+
+# A branch three buffers up is long and already drives up to eight buffers, so each SRAM gets
+# a buffer of its own beside its clock pins. Where the branch would then drive more than the
+# Liberty's fanout of 8, the SRAM buffers on it share one more buffer.
+proc buffer_sram_clocks {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set groups {}
+        foreach pin_name {A_CLK A_BIST_CLK} {
+            dict lappend groups [[[$inst findITerm $pin_name] getNet] getName] [$inst getName]/$pin_name
+        }
+        set box [[$inst findITerm A_CLK] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set bottom [expr {[[$inst getBBox] yMin] / double($dbu)}]
+        set top [expr {[[$inst getBBox] yMax] / double($dbu)}]
+        set pin_y [expr {[$box yMin] / double($dbu)}]
+        set y [expr {abs($pin_y - $bottom) < abs($pin_y - $top) ? $bottom - 6.0 : $top + 6.0}]
+        dict for {net_name pins} $groups {
+            set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pins] \
+                -location [list $x $y] -buffer_name sram_clock -net_name sram_clock_net]
+            lappend nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/A]]]
+            incr count
+        }
+    }
+    set shared 0
+    foreach net [lsort -unique $nets] {
+        set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+        if {[llength $loads] <= 8} continue
+        set sram_buffers [lsearch -all -inline -glob [lmap pin $loads { get_full_name $pin }] sram_clock*]
+        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $sram_buffers] \
+            -buffer_name sram_clock_share -net_name sram_clock_share_net
+        incr shared
+    }
+    puts "cts: $count SRAM clock buffers, $shared shared buffers above them"
+}
+buffer_sram_clocks
 
 # The port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1

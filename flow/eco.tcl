@@ -7,12 +7,11 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_routing_layers -signal Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_extracted_parasitics $flow_dir/6_route.spef
 report_worst_slack -max
 report_tns
 report_worst_slack -min
@@ -20,8 +19,13 @@ report_worst_slack -min
 # Repairs stand in an incremental route, so only the nets they touch are routed again
 remove_fillers
 global_route -start_incremental
+
+# Every port that switches gets a buffer of its own, so the outside sees one known load and
+# drive. Put in at placement, their buffers moved the placement enough that global routing
+# overflowed at the slope channels' mouths, so they go in here, beside the pins.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental
@@ -31,9 +35,10 @@ check_placement
 detailed_route -output_drc $flow_dir/6_eco.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
 check_antennas -report_file $flow_dir/6_eco.antenna.rpt
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_extracted_parasitics $flow_dir/6_eco.spef
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 write_stage 6_eco

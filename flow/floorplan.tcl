@@ -54,13 +54,17 @@ set margin 20.0
 set halo 20.0
 set pin_halo 10.0
 set channel 80.0
+# Six slope banks face each channel of the slope tables and their nets leave it along its
+# length, so those channels are wider. The rows there count as free, so the die stays the same.
+set slope_channel 160.0
 set strip 110.0
 set crossbar 95.0
 set pair_h [expr {2 * $sram_h + $channel}]
 set pool_block_w [expr {$pool_w + 2 * $halo}]
 set pool_block_h [expr {$halo + 4 * $pair_h + 3 * $halo + $halo}]
 set slope_block_w [expr {3 * $slope_w + 4 * $halo}]
-set slope_block_h [expr {$halo + 2 * $pair_h + $halo + $halo}]
+set slope_pair_h [expr {2 * $sram_h + $slope_channel}]
+set slope_block_h [expr {$halo + 2 * $slope_pair_h + $halo + $halo}]
 set min_die_w [expr {$strip + $pool_block_w + $crossbar + $slope_block_w + $margin}]
 
 proc union_area {boxes} {
@@ -118,9 +122,9 @@ proc pool_site {half bank} {
 proc slope_site {buffer bank} {
     set pair [expr {$buffer eq "x" ? 1 : 0}]
     set x [expr {$::halo + ($bank % 3) * ($::slope_w + $::halo)}]
-    set y [expr {$::halo + $pair * ($::pair_h + $::halo)}]
+    set y [expr {$::halo + $pair * ($::slope_pair_h + $::halo)}]
     if {$bank < 3} {
-        list $x [expr {$y + $::sram_h + $::channel}] R0
+        list $x [expr {$y + $::sram_h + $::slope_channel}] R0
     } else {
         list $x $y MX
     }
@@ -163,6 +167,21 @@ set core_w [expr {$site_w * ceil(($die_w - 2 * $margin) / $site_w)}]
 set core_h [expr {$row_h * ceil(($die_h - 2 * $margin) / $row_h)}]
 set die_w [expr {$core_w + 2 * $margin}]
 set die_h [expr {$core_h + 2 * $margin}]
+
+# Since RTL freeze the outline is fixed. A later change of the cell area moves the derived die
+# by a site or so, which must not move the die and its supply taps, but a larger move means the
+# outline no longer fits the design.
+set frozen_die {3646.72 2281.54}
+lassign $frozen_die frozen_w frozen_h
+if {abs($die_w - $frozen_w) > 0.01 * $frozen_w || abs($die_h - $frozen_h) > 0.01 * $frozen_h} {
+    error [format "floorplan: the design asks for a %.2f x %.2f um die, over 1%% from the frozen %.2f x %.2f um" \
+        $die_w $die_h $frozen_w $frozen_h]
+}
+puts [format "floorplan: derived die %.2f x %.2f um, frozen outline %.2f x %.2f um used" $die_w $die_h $frozen_w $frozen_h]
+set die_w $frozen_w
+set die_h $frozen_h
+set core_w [expr {$die_w - 2 * $margin}]
+set core_h [expr {$die_h - 2 * $margin}]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_w $die_h] \
     -core_area [list $margin $margin [expr {$margin + $core_w}] [expr {$margin + $core_h}]]

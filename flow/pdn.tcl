@@ -23,12 +23,20 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
-# SRAMs: Metal5 straps across their Metal4 supply stripes, tied up to TopMetal1
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} \
+# SRAMs: Metal5 straps across their Metal4 supply stripes, tied up to TopMetal1. The pool's
+# straps are wider, because the current of the whole west side crosses the pool on them
+# (35% of Metal5 a net there, against 20% over the slope tables).
+define_pdn_grid -name pool_sram -macro -cells RM_IHPSG13_1P_256x64_c2_bm_bist \
     -orient {R0 MX} -halo 2.0 -voltage_domains CORE
-add_pdn_stripe -grid sram -layer Metal5 -width 4.0 -pitch 20.0 -offset 5.0 -spacing 6.0
-add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+add_pdn_stripe -grid pool_sram -layer Metal5 -width 7.0 -pitch 20.0 -offset 3.5 -spacing 3.0
+add_pdn_connect -grid pool_sram -layers {Metal4 Metal5}
+add_pdn_connect -grid pool_sram -layers {Metal5 TopMetal1}
+
+define_pdn_grid -name slope_sram -macro -cells RM_IHPSG13_1P_256x48_c2_bm_bist \
+    -orient {R0 MX} -halo 2.0 -voltage_domains CORE
+add_pdn_stripe -grid slope_sram -layer Metal5 -width 4.0 -pitch 20.0 -offset 5.0 -spacing 6.0
+add_pdn_connect -grid slope_sram -layers {Metal4 Metal5}
+add_pdn_connect -grid slope_sram -layers {Metal5 TopMetal1}
 
 pdngen
 

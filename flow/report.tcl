@@ -11,7 +11,7 @@ source $platform/setRC.tcl
 if {$stage_number >= 4} { set_propagated_clock [all_clocks] }
 
 if {$stage_number >= 6} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    read_extracted_parasitics $::env(REPORT_DIR)/$::env(STAGE).$::env(MODE).spef
 } elseif {$stage_number == 5} {
     estimate_parasitics -global_routing
 } else {

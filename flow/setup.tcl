@@ -31,6 +31,23 @@ proc write_stage {name} {
     write_def $::flow_dir/$name.def
 }
 
+# The extraction reaches the timer only through a SPEF file, so it is written and read back.
+# The rules give nominal wires, and sign-off times the slow corner with 12% more capacitance
+# and the fast with 12% less, so each corner reads a copy with its capacitance unit scaled.
+proc read_extracted_parasitics {spef} {
+    if {![info exists ::process_corner_defined]} {
+        define_process_corner -ext_model_index 0 X
+        set ::process_corner_defined 1
+    }
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set copy [file rootname $spef].$corner.spef
+        exec sed "0,/^\\*C_UNIT /s/^\\*C_UNIT .*/*C_UNIT $scale PF/" $spef > $copy
+        read_spef -corner $corner $copy
+    }
+}
+
 proc read_constraints {} {
     read_sdc $::env(FLOW_SDC)
     source $::platform/setRC.tcl
