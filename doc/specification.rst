@@ -15,27 +15,27 @@ No code-block is ever held whole after coding. The frame-store writer keeps ever
 Units
 -----
 
-==================  ==========  ==================================================================
-Unit                Clock       Function
-==================  ==========  ==================================================================
-``coef_ingress``    clk         Capture flops at the west pins and a two-entry skid buffer, so ``coef_ready`` comes from a flop.
-``coef_distributor`` clk        Frames beats into code-blocks, numbers code-blocks and windows, writes beat ``b`` of slot ``s`` to bank ``j`` at ``s*64 + b``, keeps the descriptors, announces each closed window to the slope unit.
-``coef_pool``       clk         Eight 256x64 banks, half A (A0 to A3) and half B (B0 to B3). A half is filled or drained, never both.
-``coef_crossbar``   clk         Starts a round on a full half once all coders are idle. Coder ``c`` reads quad ``t - c`` at cycle ``t`` from bank ``(t - c) mod 4``.
-``ht_coder``        clk         Two ``ht_lane`` and two ``byte_packer``. One per slot, ``NUM_CODERS`` in all.
-``ht_lane``         clk         Cleanup at plane ``p`` one quad per cycle, SigProp and MagRef at ``p - 1`` one line-pair behind, distortion and length per pass.
-``byte_packer``     clk         Five sub-streams to bytes with the standard's stuffing and termination, in chunks of up to 16 bytes.
-``stream_egress``   clk         Round-robin merge of the ``2 x NUM_CODERS`` packers onto the ``strm_`` port.
-``slope_unit``      clk         Slopes, convex hull and the slope-table entry of each code-block. Owns the two slope buffers.
-``slope_table``     clk         Twelve 256x48 banks, buffer X (X0 to X5) and buffer Y (Y0 to Y5).
-``trunc_engine``    clk         Bisection of the threshold against the window's budget, then the decisions.
-``budget_ingress``  clk         Four-entry FIFO of window budgets.
-``host_bridge``     host_clk    Four-phase register port, carried into the core domain by synchronized levels.
-                    and clk
-``reg_file``        clk         Control, status, event and count registers.
-``tap_ctrl``        tck         IEEE 1149.1 TAP with IDCODE, BYPASS, SCAN and MBIST.
-``mbist_ctrl``      clk         March C- on all twenty SRAMs in parallel through their BIST ports.
-==================  ==========  ==================================================================
+====================  ==========  ==================================================================
+Unit                  Clock       Function
+====================  ==========  ==================================================================
+``coef_ingress``      clk         Capture flops at the west pins and a two-entry skid buffer, so ``coef_ready`` comes from a flop.
+``coef_distributor``  clk         Frames beats into code-blocks, numbers code-blocks and windows, writes beat ``b`` of slot ``s`` to bank ``j`` at ``s*64 + b``, keeps the descriptors, announces each closed window to the slope unit.
+``coef_pool``         clk         Eight 256x64 banks, half A (A0 to A3) and half B (B0 to B3). A half is filled or drained, never both.
+``coef_crossbar``     clk         Starts a round on a full half once all coders are idle. Coder ``c`` reads quad ``t - c`` at cycle ``t`` from bank ``(t - c) mod 4``.
+``ht_coder``          clk         Two ``ht_lane`` and two ``byte_packer``. One per slot, ``NUM_CODERS`` in all.
+``ht_lane``           clk         Cleanup at plane ``p`` one quad per cycle, SigProp and MagRef at ``p - 1`` one line-pair behind, distortion and length per pass.
+``byte_packer``       clk         Five sub-streams to bytes with the standard's stuffing and termination, in chunks of up to 16 bytes.
+``stream_egress``     clk         Round-robin merge of the ``2 x NUM_CODERS`` packers onto the ``strm_`` port.
+``slope_unit``        clk         Slopes, convex hull and the slope-table entry of each code-block. Owns the two slope buffers.
+``slope_table``       clk         Twelve 256x48 banks, buffer X (X0 to X5) and buffer Y (Y0 to Y5).
+``trunc_engine``      clk         Bisection of the threshold against the window's budget, then the decisions.
+``budget_ingress``    clk         Four-entry FIFO of window budgets.
+``host_bridge``       host_clk    Four-phase register port, carried into the core domain by synchronized levels.
+                      and clk
+``reg_file``          clk         Control, status, event and count registers.
+``tap_ctrl``          tck         IEEE 1149.1 TAP with IDCODE, BYPASS, SCAN and MBIST.
+``mbist_ctrl``        clk         March C- on all twenty SRAMs in parallel through their BIST ports.
+====================  ==========  ==================================================================
 
 The sizing parameter is ``NUM_CODERS`` (default 2, range 2 to 4). The block is built with two coders: at four it synthesizes to about 372,000 cells, more than the sign-off can run on one machine, and two coders still keep 2160p60 4:2:2 (see Coder time). Every half of the pool keeps four banks at any ``NUM_CODERS``, because a beat writes four quads, and holds ``NUM_CODERS`` code-blocks in slots 0 up. SRAMs, clock gates, synchronizers and reset synchronizers stand behind the wrappers ``sram_256x64``, ``sram_256x48``, ``cg_gate`` (on ``sg13g2_slgcp_1``), ``sync_2ff`` and ``reset_sync``.
 

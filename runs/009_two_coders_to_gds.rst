@@ -1,5 +1,5 @@
 009 Two coders, clock trees, routing and the GDS
-===============================================
+================================================
 
 At four coders the block synthesizes to 372,574 cells. The sign-off command fits this machine up
 to about 150,000 cells at 130 nm, and its IHP run took 31 GB at 145,000, so a full sign-off of the

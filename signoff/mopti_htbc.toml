@@ -86,6 +86,34 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between the clock domains of a scan chain"
 
+[[allow]]
+what = "constant_output"
+names = ["dec_data[40]", "dec_data[41]", "dec_data[42]", "dec_data[43]", "dec_data[44]", "dec_data[45]",
+    "dec_data[46]", "dec_data[47]", "dec_data[48]", "dec_data[49]", "dec_data[50]", "dec_data[51]",
+    "dec_data[52]", "dec_data[53]", "dec_data[54]", "dec_data[55]", "dec_data[56]", "dec_data[57]",
+    "dec_data[58]", "dec_data[59]", "dec_data[60]", "dec_data[61]", "dec_data[62]", "dec_data[63]"]
+reason = "bits 63 to 40 of a decision are reserved and driven to zero by the decision format"
+
+[[allow]]
+what = "unread_input"
+names = ["coef_desc[36]", "coef_desc[37]", "coef_desc[38]", "coef_desc[39]"]
+reason = "bits 39 to 36 of the code-block descriptor are reserved and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["host_addr[0]", "host_addr[1]"]
+reason = "registers are 32-bit words, so the two low bits of the byte address are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["host_wdata[5]", "host_wdata[6]", "host_wdata[7]", "host_wdata[8]", "host_wdata[9]",
+    "host_wdata[10]", "host_wdata[11]", "host_wdata[12]", "host_wdata[13]", "host_wdata[14]",
+    "host_wdata[15]", "host_wdata[16]", "host_wdata[17]", "host_wdata[18]", "host_wdata[19]",
+    "host_wdata[20]", "host_wdata[21]", "host_wdata[22]", "host_wdata[23]", "host_wdata[24]",
+    "host_wdata[25]", "host_wdata[26]", "host_wdata[27]", "host_wdata[28]", "host_wdata[29]",
+    "host_wdata[30]", "host_wdata[31]"]
+reason = "no writable register field lies above bit 4 (CTRL, ITER_LIMIT, EVENTS); STALL_CYCLES clears on any write whatever the data"
+
 # Five TopMetal1 taps a rail at (W/4, H/4), (3W/4, H/4), (W/2, H/2), (W/4, 3H/4) and (3W/4, 3H/4),
 # each VSS tap on the strap beside its VDD one, as flow/pdn.tcl writes them to build/flow/2_pdn.taps
 [power]
