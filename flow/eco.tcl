@@ -22,8 +22,41 @@ global_route -start_incremental
 
 # Every port that switches gets a buffer of its own, so the outside sees one known load and
 # drive. Put in at placement, their buffers moved the placement enough that global routing
-# overflowed at the slope channels' mouths, so they go in here, beside the pins.
-buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+# overflowed at the slope channels' mouths, so they go in here, beside the pins. buffer_ports
+# leaves out an input that already drives one buffer, even a hold buffer far away, and six
+# such wires broke the antenna rule at that buffer's gate, so inputs are buffered here one by one.
+proc buffer_inputs {reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set clocks {clk host_clk tck}
+    set count 0
+    foreach port [get_ports -filter "direction == input"] {
+        set name [get_full_name $port]
+        if {$name in $clocks} continue
+        set bterm [$block findBTerm $name]
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set loads [$net getITerms]
+        if {[llength $loads] == 1} {
+            set inst [[lindex $loads 0] getInst]
+            lassign [$inst getLocation] load_x load_y
+            if {[string match {sg13g2_buf_*} [[$inst getMaster] getName]] &&
+                abs($load_x - $x) + abs($load_y - $y) < $reach * $dbu} continue
+        }
+        set x [expr {min(max($x, [$core xMin] + 2 * $dbu), [$core xMax] - 4 * $dbu) / double($dbu)}]
+        set y [expr {min(max($y, [$core yMin] + 2 * $dbu), [$core yMax] - 4 * $dbu) / double($dbu)}]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $port] -location [list $x $y] \
+            -buffer_name input_buffer -net_name input_net
+        incr count
+    }
+    puts "eco: $count input ports buffered beside their pins"
+}
+buffer_inputs 40.0
+buffer_ports -outputs -buffer_cell sg13g2_buf_4
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
