@@ -273,7 +273,10 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit c525f51 with ``NUM_CODERS`` = 2. Later RTL changes need a reason from a
-report, a review or a failing test. The outline that follows from it, for the limits:
+report, a review or a failing test. One has followed, for review finding D4 (commit 3886d63): the
+synchronized BIST start request holds the datapath too. It took the cell area to 3,761,532 um2,
+which derives a die one site narrower, and the floorplan keeps the frozen outline below. The
+outline that follows from the frozen RTL, for the limits:
 
 =============================================  ================================================
 Quantity                                       Value

@@ -144,14 +144,14 @@ Where the interface specification leaves room, the testbench takes these reading
 Results
 -------
 
-Results of the last full run with ``tb/run.sh`` on the RTL of commit c525f51 (two coders), with this bench.
+Results of the last full run with ``tb/run.sh`` on the RTL of commit 3886d63 (two coders), with this bench.
 
 ===================  ======  ============================================================
 Run                  Result  Figures and notes
 ===================  ======  ============================================================
 ``workload``         pass    ``samples_per_cycle`` 7.18, ``codeblock_cycles`` 291
 ``truncation``       pass    ``truncation_cycles`` 3,501 (the windows of 1 and 4 code-blocks are lower)
-``bist``             pass    ``bist_cycles`` 2,596, readies low for 2,572 core clocks
+``bist``             pass    ``bist_cycles`` 2,596, readies low for 2,574 core clocks
 ``bist_fault``       pass    bank 10 (X2) named, fail map 0x00400
 ``tap``              pass
 ``registers``        pass    ``CAPABILITY`` 0x12
@@ -164,6 +164,12 @@ Run                  Result  Figures and notes
 ===================  ======  ============================================================
 
 All twelve runs take about 8 s of wall time together on the RTL. With ``NUM_CODERS`` at four (an earlier form of this bench that read the count from the instance), all twelve runs also passed (``samples_per_cycle`` 14.14, ``codeblock_cycles`` 297, ``truncation_cycles`` 3,567). The top-level bench is not run on a netlist by the project: a build of the flat synthesized netlist with the simulator had not finished after 25 minutes. The netlists are covered by the sign-off's own gate simulation, the equivalence proofs and the scan shift and reset X simulations instead.
+
+The sign-off's mutants check draws 30 mutants of the whole design and 20 of its control logic. On the RTL of commit 3886d63 it caught 28 and 19, with mutant 4 proved equivalent. Run ``truncation`` now ends with eight one-code-block windows whose budgets are held back, which killed two mutants of the window announcements (103 and 106) that had survived. Three survive, and each stays listed here as a weakness of the bench:
+
+* 26, the BIST clock gate's test enable inverted. In functional operation the gate is then always open, and the BIST logic stands still while its start flag is low, so nothing changes at the ports. Only a scan shift through the netlist would see it, and the RTL has no chains.
+* 28, the last stage of the BIST start synchronizer without a reset. The controller's reset is the synchronized core reset, which stays low for at least two clock edges after ``rst_n`` rises, and those edges clear the stage while everything it drives is still in reset. It is equivalent in functional operation.
+* 105, the distortion unit's ``cleanup_ready`` of coder 0, lane 0, set at the wrong time. At plane 0 the result is taken four cycles early, at other planes up to one cycle late, and the values on all 114 plane-0 code-blocks of the bench are the same. A plane-0 code-block whose distortion sum still carries in its last four cycles would show it; the case generator does not make one yet.
 
 The ``extremes`` run first failed on the RTL. Under ``strm_ready`` back-pressure the SigProp and MagRef sub-streams of lane 1 of one or two code-blocks lost or doubled a bit from some byte on. The refinement pass held the coefficient quads only six quads before the next line-pair overwrote the stripe in use, which is less than the latency of the hold itself. At two coders the existing ``backpressure`` run failed the same way. Both pass since the hold comes four quads after the pass's need.
 

@@ -16,3 +16,13 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 009c_pdngen_rail_straps,route,-,-,-,-,58937,-,uncommitted
 009d_two_coders,route,-1.680,-95.450,-1.930,78,0,5708489,8d59322
 010_eco,eco,0.352,0.000,-0.061,-,0,-,c9a37e3
+011a_signoff_timing_of_010,signoff,-2.092,-,-0.802,-,0,-,ba49ad8
+011b_slope_channel_80,grt,-,-,-,fail,-,-,uncommitted
+011c_slope_channel_120,grt,-,-,-,fail,-,-,uncommitted
+011d_channel_density_limit,grt,-,-,-,fail,-,-,uncommitted
+011e_channel_120_grt_adjustments,grt,-,-,-,fail,-,-,uncommitted
+011f_slope_channel_160,signoff,-0.413,-5.017,-0.044,2697,0,5673819,uncommitted
+011g_wide_slope_straps,eco,-0.880,-1.630,0.110,4753,0,-,uncommitted
+011h_port_buffers_at_placement,grt,-,-,-,fail,-,-,uncommitted
+011i_clock_skew_limit,grt,-,-,-,fail,-,-,uncommitted
+011j_port_buffers_at_eco,eco,-0.060,-0.060,0.070,3332,0,5686924,f5142b0
