@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-KEY = "mopti_htbc:router_drc"
+KEY = "own:router_drc"
 
 
 def main():
