@@ -132,4 +132,6 @@ process 10 GB, four DRC rule sets of 2.6 to 8.4 GB, the LVS extraction 5 GB). A 
 started beside them took the machine to 1 GB free and was stopped, and an rtl and crossings group
 beside them was stopped by a memory guard at 2.3 GB free.
 
-LVS passed on 011j (12 items, 1,671 s), with the two SRAM masters taken as the kit's black boxes.
+LVS passed on 011j (12 items, 1,671 s), with the two SRAM masters taken as the kit's black boxes. Crossings passed (14 items), and rtl proved the outputs, clocks,
+resets and macro inputs but again paired 344 registers of the cleanup pass with the wrong RTL bits
+(``signoff/pending``, rtl:registers).
