@@ -135,3 +135,41 @@ beside them was stopped by a memory guard at 2.3 GB free.
 LVS passed on 011j (12 items, 1,671 s), with the two SRAM masters taken as the kit's black boxes. Crossings passed (14 items), and rtl proved the outputs, clocks,
 resets and macro inputs but again paired 344 registers of the cleanup pass with the wrong RTL bits
 (``signoff/pending``, rtl:registers).
+
+The timing group (``--only timing --record``) then ran on 011j once the decks had room beside it:
+
+==============  ======  ===========================================================================
+Check           Result  Notes
+==============  ======  ===========================================================================
+parasitics      pass    3 corners; the rules are nominal, max and min RC are 1.12 and 0.88 times C
+corners         pass    18 items
+sdc             pass    44 items
+constrained     pass    33 items
+exceptions      pass    20 exceptions, 19,152 excepted endpoints
+slack           open    setup -0.293 ns func slow (12 endpoints), hold -0.043 ns shift fast (3)
+electrical      open    1 slew and 1 capacitance miss at the slow corner in each mode; ports buffered
+clocks          open    port skew 0.575 ns in func (limit 0.5), 0.813 ns in shift (limit 0.6)
+==============  ======  ===========================================================================
+
+::
+
+    fail setup/func/slow_1p08V_125C: -0.29318 ns (at least 0), u_slope_table.g_bank[4].u_bank.dout[0]$_DFF_P_/Q
+         to u_trunc_engine.lane_len[0][0][0]$_DFF_P_/D; 12 of 76425 endpoints miss, by 0.8669 ns in all
+    fail hold/shift/fast_1p32V_m40C: -0.042573 ns (at least 0), u_host_bridge.request_q$_DFFE_PN0P_/Q to
+         u_host_bridge.u_request_sync.meta_q$_DFF_PN0_/D; 3 of 113399 endpoints miss
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_slope_unit._07182_/A2 2.969 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst rebuffer56081/X 601.8 fF (at most 600)
+    fail port_skew/func/slow_1p08V_125C/clk: 0.57526 ns (at most 0.5), u_trunc_engine.release_q[0]$_DFF_PN0_/CLK
+         at 3.042, mean 2.467; 1 of 698 port registers over
+    fail port_skew/shift/slow_1p08V_125C/clk: 0.81344 ns (at most 0.6), g_coder[1]...u_cleanup.s1_plane[2]$_DFF_P_/CLK
+         at 3.28, mean 2.467; 7 of 36874 port registers over
+
+All twelve failing setup endpoints start at one capture register of a slope table, whose output
+buffer drives 760 fF at the slow corner. The ECO had read the same wires scaled the same way and
+reported -0.00 ns, so its extraction and sign-off's still differ on this net by about 0.3 ns; the
+next ECO should read sign-off's own SPEF. The hold misses are the host-side request into the core
+synchronizer in shift, where all clocks run in phase.
+
+Of the DRC deck, the main rule set (front, back and wells), the tiled density run and five of the six
+extra rule sets ended with no violation. The first extra rule set was still running after two hours
+on one core when this was written.

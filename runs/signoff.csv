@@ -1,0 +1,8 @@
+name,figure,value
+mopti_htbc,excepted_endpoints,19152
+mopti_htbc,exceptions,20
+mopti_htbc,hold_slack_ns,-0.042573
+mopti_htbc,max_delays_ns,6.4
+mopti_htbc,period_ns,6.4
+mopti_htbc,setup_slack_ns,-0.293175
+mopti_htbc,timed_endpoints,362512
