@@ -170,6 +170,6 @@ reported -0.00 ns, so its extraction and sign-off's still differ on this net by 
 next ECO should read sign-off's own SPEF. The hold misses are the host-side request into the core
 synchronizer in shift, where all clocks run in phase.
 
-Of the DRC deck, the main rule set (front, back and wells), the tiled density run and five of the six
-extra rule sets ended with no violation. The first extra rule set was still running after two hours
-on one core when this was written.
+DRC then passed on 011j (8,661 s; the main rule set in its front, back and wells parts and all six
+extra rule sets without a violation, the SRAMs as the kit's black boxes). DRC and LVS have now run
+to an end for the first time, both clean.
