@@ -173,3 +173,20 @@ synchronizer in shift, where all clocks run in phase.
 DRC then passed on 011j (8,661 s; the main rule set in its front, back and wells parts and all six
 extra rule sets without a violation, the SRAMs as the kit's black boxes). DRC and LVS have now run
 to an end for the first time, both clean.
+
+Routing (6 items) and ir (the func workload with the five taps of each rail as sources) passed,
+and the bench with the goals ran again for the figures: three goals pass and the throughput goal
+stays open at 7.18 samples per cycle. With that every check of the sign-off has run to an end on
+011j, in groups rather than in one run:
+
+==========  ===============================================================================
+Result      Checks
+==========  ===============================================================================
+pass        lock, design, bench, size, placement, structure, antenna, grid, equiv, coverage,
+            mutants, gatesim, macros, power, crossings, routing, ir, drc, lvs, parasitics,
+            corners, sdc, constrained, exceptions
+open        slack, electrical, clocks, goals (throughput), rtl (the check's pairing fault)
+N/A         frozen, rebuilt, levels, faults (nothing listed to judge)
+==========  ===============================================================================
+
+``runs/signoff.csv`` holds the figures these runs recorded.
