@@ -39,7 +39,7 @@ help:
 	@echo "make handoff    GDS, LEF, netlist, SPEF, SDC and Liberty for integration ($(HANDOFF_DIR))"
 	@echo "make check      the floorplan and scan checks on the placed layout"
 	@echo "make own-checks equivalence, scan shift, reset X check, hold area and IR drop on the final layout"
-	@echo "make signoff    the whole sign-off of the final layout, then the own checks"
+	@echo "make signoff    every sign-off check of the final layout, group by group, then the own checks"
 
 # A stage is redone only when the content of one of its inputs changes: each input has a
 # stamp holding its checksum, and a stamp is rewritten only when the checksum differs.
@@ -170,7 +170,14 @@ own-checks: $(FLOW_DIR)/7_final.gds
 	    $(MAKE) --no-print-directory $$target CHECK_DEF=$(FLOW_DIR)/7_final.def || { echo "own check $$target FAILED"; status=1; }; \
 	done; exit $$status
 
-# The whole sign-off on the final layout, from whatever stages are out of date
+# The whole sign-off on the final layout, from whatever stages are out of date. In one run its
+# own process grew to 21 GB beside the DRC, LVS and timing sessions and was stopped by the
+# out-of-memory handler on a 48 GB machine, so the checks run in groups, one group at a time.
+# SIGNOFF_GROUPS = whole runs them in one piece where memory allows.
+SIGNOFF_GROUPS ?= function,logic drc,lvs placement,macros,grid,routing,antenna,power,ir timing project,bench
 signoff: $(FLOW_DIR)/7_final.gds
-	status=0; signoff run signoff/mopti_htbc.toml --out $(BUILD)/signoff/full || status=1; \
-	    $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	status=0; for group in $(SIGNOFF_GROUPS); do \
+	    if [ $$group = whole ]; then only=""; else only="--only $$group"; fi; \
+	    signoff run signoff/mopti_htbc.toml $$only --out $(BUILD)/signoff/$$(echo $$group | tr , _) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
