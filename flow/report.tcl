@@ -4,17 +4,19 @@ source flow/setup.tcl
 read_stage $::env(STAGE)
 set stage_number [string index $::env(STAGE) 0]
 
-# Behind the tree the port budgets follow the clocks' mean arrival
+# Behind the tree the port budgets follow the clocks' mean arrival, so on a routed stage the
+# extracted wires are read before the constraints that pick the register at the mean
 if {$stage_number >= 4} { set ::clock_tree_built 1 }
+if {$stage_number >= 6} {
+    read_extracted_parasitics $::env(REPORT_DIR)/$::env(STAGE).$::env(MODE).spef
+}
 read_sdc constraints/$::env(MODE).sdc
 source $platform/setRC.tcl
 if {$stage_number >= 4} { set_propagated_clock [all_clocks] }
 
-if {$stage_number >= 6} {
-    read_extracted_parasitics $::env(REPORT_DIR)/$::env(STAGE).$::env(MODE).spef
-} elseif {$stage_number == 5} {
+if {$stage_number == 5} {
     estimate_parasitics -global_routing
-} else {
+} elseif {$stage_number < 5} {
     estimate_parasitics -placement
 }
 
