@@ -114,7 +114,7 @@ $(FLOW_DIR)/6_route.odb: $(call stamps,$(FLOW_DIR)/5_grt.odb flow/route.tcl $(ST
 	$(call pnr_run,flow/route.tcl,$(FLOW_DIR)/6_route.log)
 
 eco: $(FLOW_DIR)/6_eco.odb
-$(FLOW_DIR)/6_eco.odb: $(call stamps,$(FLOW_DIR)/6_route.odb flow/eco.tcl $(STAGE_INPUTS))
+$(FLOW_DIR)/6_eco.odb: $(call stamps,$(FLOW_DIR)/6_route.odb flow/eco.tcl flow/clock_eco.tcl $(STAGE_INPUTS))
 	$(call pnr_run,flow/eco.tcl,$(FLOW_DIR)/6_eco.log)
 
 final: $(FLOW_DIR)/7_final.odb

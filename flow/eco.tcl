@@ -3,15 +3,31 @@
 source flow/setup.tcl
 read_stage 6_route
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
+# The port budgets count from the register nearest the clock's mean arrival, picked when the
+# constraints are read, so they are read with the extracted wires in and again whenever the
+# tree or the wires change. Read before the wires, they had picked a register that the wires
+# made late, and the coefficient inputs missed by 0.05 ns in func with the ECO's own reports
+# clean (run 012d).
+#
+# In shift mode all three clocks run in phase, so a crossing's first register gets a hold
+# check against the launching clock; the flow's constraints waive hold across clocks, and that
+# waiver is lifted for the hold repair. Sign-off found three such misses (-0.043 ns at most)
+# at the host request and BIST start synchronizers and a command register on layout 011j.
+proc constrain {} {
+    read_constraints
+    set_propagated_clock [all_clocks]
+    foreach {from to} {clk host_clk host_clk clk clk tck tck clk host_clk tck} {
+        unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+    }
+}
 read_extracted_parasitics $flow_dir/6_route.spef
+constrain
 report_worst_slack -max
 report_tns
 report_worst_slack -min
@@ -19,6 +35,12 @@ report_worst_slack -min
 # Repairs stand in an incremental route, so only the nets they touch are routed again
 remove_fillers
 global_route -start_incremental
+
+source flow/clock_eco.tcl
+report_register_clock_spread clk
+reconnect_long_branches clk clk 0.1 8
+upsize_late_branches clk clk 0.3
+report_register_clock_spread clk
 
 # Every port that switches gets a buffer of its own, so the outside sees one known load and
 # drive. Put in at placement, their buffers moved the placement enough that global routing
@@ -57,21 +79,39 @@ proc buffer_inputs {reach} {
 }
 buffer_inputs 40.0
 buffer_ports -outputs -buffer_cell sg13g2_buf_4
-repair_design
-repair_timing -setup -skip_pin_swap -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
-detailed_placement
-global_route -end_incremental
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
-detailed_route -output_drc $flow_dir/6_eco.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
-check_antennas -report_file $flow_dir/6_eco.antenna.rpt
 
-read_extracted_parasitics $flow_dir/6_eco.spef
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# The repairs price new wires by estimate, and a net that has to go round an SRAM row comes
+# out longer once routed, so each further round repairs again on the extracted wires of the one
+# before: with the slope streets, -0.14 ns after one round and -0.02 after two (run 012d).
+# Giving area a lower price (set_opt_config -area_per_period 20) made the repair stop early,
+# at -0.51 ns and -47 ns in all against -0.50 and -2.9 at the default (runs 012a and 012b).
+proc repair_and_route {round} {
+    if {$round > 1} {
+        remove_fillers
+        global_route -start_incremental
+    }
+    constrain
+    repair_design
+    repair_timing -setup -skip_pin_swap -setup_margin 0.05
+    repair_timing -hold -hold_margin 0.05
+    detailed_placement
+    global_route -end_incremental
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement
+    detailed_route -output_drc $::flow_dir/6_eco.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+    read_extracted_parasitics $::flow_dir/6_eco.spef
+    puts "eco: round $round"
+    report_register_clock_spread clk
+    report_worst_slack -max
+    report_tns
+    report_worst_slack -min
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+repair_and_route 1
+repair_and_route 2
+repair_and_route 3
+check_antennas -report_file $flow_dir/6_eco.antenna.rpt
 report_design_area
 write_stage 6_eco

@@ -57,12 +57,18 @@ set channel 80.0
 # Six slope banks face each channel of the slope tables and their nets leave it along its
 # length, so those channels are wider. The rows there count as free, so the die stays the same.
 set slope_channel 160.0
+# The slope tables' SRAM rows block Metal1 to Metal4 and the channel between X and Y crosses
+# two rows, so nets from one buffer's channel to the other went round the rows' ends: up to
+# 4 mm of wire for 350 um apart, 1.2 ns at the slow corner. The columns stand 60 um apart,
+# with the strip between their halos kept free of cells, so that such nets and clock branches
+# cross between them.
+set slope_street 60.0
 set strip 110.0
 set crossbar 95.0
 set pair_h [expr {2 * $sram_h + $channel}]
 set pool_block_w [expr {$pool_w + 2 * $halo}]
 set pool_block_h [expr {$halo + 4 * $pair_h + 3 * $halo + $halo}]
-set slope_block_w [expr {3 * $slope_w + 4 * $halo}]
+set slope_block_w [expr {3 * $slope_w + 2 * $slope_street + 2 * $halo}]
 set slope_pair_h [expr {2 * $sram_h + $slope_channel}]
 set slope_block_h [expr {$halo + 2 * $slope_pair_h + $halo + $halo}]
 set min_die_w [expr {$strip + $pool_block_w + $crossbar + $slope_block_w + $margin}]
@@ -121,7 +127,7 @@ proc pool_site {half bank} {
 }
 proc slope_site {buffer bank} {
     set pair [expr {$buffer eq "x" ? 1 : 0}]
-    set x [expr {$::halo + ($bank % 3) * ($::slope_w + $::halo)}]
+    set x [expr {$::halo + ($bank % 3) * ($::slope_w + $::slope_street)}]
     set y [expr {$::halo + $pair * ($::slope_pair_h + $::halo)}]
     if {$bank < 3} {
         list $x [expr {$y + $::sram_h + $::slope_channel}] R0
@@ -276,6 +282,19 @@ foreach row [$block getRows] {
     incr cut
 }
 puts "floorplan: $cut rows cut around the SRAM halos"
+
+# The streets between the slope table columns, from the lowest row's halo to the highest's
+set street_y1 [expr {$slope_y + $halo - $halo}]
+set street_y2 [expr {$slope_y + $slope_block_h - $halo}]
+foreach column {1 2} {
+    set x1 [expr {$slope_x + $halo + $column * $slope_w + ($column - 1) * $slope_street + $halo}]
+    set x2 [expr {$x1 + $slope_street - 2 * $halo}]
+    if {$x2 > $x1} {
+        odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($street_y1 * $dbu)}] \
+            [expr {round($x2 * $dbu)}] [expr {round($street_y2 * $dbu)}]
+    }
+}
+puts "floorplan: streets of [format %.0f $slope_street] um between the slope table columns"
 
 # pins: coefficients on the west, quad j level with channel j of the pool
 proc pool_channel {bank} {
