@@ -31,17 +31,20 @@ Quantity                                       Value
 Cells after synthesis (``NUM_CODERS`` = 2)     195,366
 Flops, all but 9 swapped to scan flops         36,984
 Cell area with scan flops                      3,761,915 um2
-SRAM area with halos                           2,007,013 um2
+SRAM area with halos                           2,030,017 um2
 Core area                                      8,084,607 um2
 Die                                            3,646.72 x 2,281.54 um
-Starting utilization                           61.9%
+Starting utilization                           62.1%
 =============================================  =====================
 
-These are the figures of the frozen RTL (see RTL freeze below).
+These are the figures of the frozen RTL (see RTL freeze below), with the streets between the slope
+table columns (below) in the SRAM area; without them the SRAM area was 2,007,013 um2 and the
+starting utilization 61.9%, on the same die.
 
 The SRAM rows set a lower bound on the width. The input strip (110 um), the pool with its halos
-(824.48 um), the crossbar column (95 um), three slope banks with their halos (1,869.44 um) and the
-margin give 2,919.44 um, which at 1.6:1 is the 2,920 x 1,840 um die of a 110,000-cell design. The
+(824.48 um), the crossbar column (95 um), three slope banks with their halos and the two streets
+between them (1,949.44 um) and the margin give 2,998.92 um, which at 1.6:1 is a 3,000 x 1,875 um
+die for a 110,000-cell design. The
 present RTL needs more area, so the die follows the cells and the SRAMs keep their places
 against the west and north edges.
 
@@ -56,18 +59,25 @@ capture registers, the write pipeline and the BIST compare logic. Six slope bank
 channel, and their nets can only leave it along its length. With 80 um the global router found
 some 1,900 nets for 1,440 tracks at the channel's west mouth, and with 120 um 1,080 nets for 810
 tracks. Since the rows of a channel count as free, the wider channels leave the die as it was.
-Every other edge keeps a 20 um halo, and neighbouring SRAMs stand 20 um apart so that their halos
-meet. No row runs under an SRAM or its halo.
+Every other edge keeps a 20 um halo. Neighbouring pool SRAMs stand 20 um apart so that their halos
+meet, and the three columns of the slope tables stand 60 um apart: the SRAMs block Metal1 to
+Metal4, so a net from the X channel to the Y channel has to cross two rows, and with the columns
+20 um apart such nets went round the rows' ends (4.3 mm of wire for two pins 350 um apart, 1.2 ns
+at the slow corner, and two clock branches up to 0.35 ns late). The 20 um strip between the halos
+of a street is a placement blockage over the whole height of the slope tables, so the street
+carries wires only. At global route the streets took the worst setup path from -2.39 to -1.30 ns
+and the total from -235 to -8.1 ns (``runs/012_via_resistance_streets_and_clock_eco.rst``). No
+row runs under an SRAM or its halo.
 
 ==============  ===========================  ============================================================
 Block           Size with halos              Arrangement
 ==============  ===========================  ============================================================
 Pool            824.48 x 1,370.24 um         Eight 256x64 banks in four pairs, A_j (R0) above B_j (MX),
                                              pair 0 at the bottom. Placed at x = 110 um, centred in height.
-Slope tables    1,869.44 x 855.12 um         Twelve 256x48 banks in four rows of three. Buffer X takes the
-                                             top two rows and Y the two below, banks 0 to 2 of each in the
-                                             upper row (R0) and 3 to 5 in the lower (MX). Placed against
-                                             the north edge at x = 1,029.48 um.
+Slope tables    1,949.44 x 855.12 um         Twelve 256x48 banks in four rows of three columns 60 um
+                                             apart. Buffer X takes the top two rows and Y the two below,
+                                             banks 0 to 2 of each in the upper row (R0) and 3 to 5 in the
+                                             lower (MX). Placed against the north edge at x = 1,029.48 um.
 ==============  ===========================  ============================================================
 
 The SRAMs' Liberty comes from the PDK's own copy, since the platform's copy gives ``A_DOUT`` a

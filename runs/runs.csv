@@ -26,3 +26,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 011h_port_buffers_at_placement,grt,-,-,-,fail,-,-,uncommitted
 011i_clock_skew_limit,grt,-,-,-,fail,-,-,uncommitted
 011j_port_buffers_at_eco,eco,-0.060,-0.060,0.070,3332,0,5686924,f5142b0
+012a_lef_via_resistance,eco,-0.500,-2.920,0.070,2697,0,-,uncommitted
+012b_area_per_period_20,eco,-0.810,-54.600,0.110,2697,0,-,uncommitted
+012c_two_rounds,eco,-0.530,-6.820,0.110,2697,0,-,uncommitted
+012d_slope_streets,eco,-0.020,-0.060,0.080,1680,0,5698263,uncommitted
+012e_constraints_after_wires,signoff,0.049,0.000,0.018,1680,0,5697947,52b8b8d

@@ -5,9 +5,9 @@ mopti_htbc,bench_samples_per_cycle,7.18
 mopti_htbc,bench_truncation_cycles,3501
 mopti_htbc,excepted_endpoints,19152
 mopti_htbc,exceptions,20
-mopti_htbc,hold_slack_ns,-0.042573
+mopti_htbc,hold_slack_ns,0.017823
 mopti_htbc,max_delays_ns,6.4
 mopti_htbc,period_ns,6.4
-mopti_htbc,setup_slack_ns,-0.293175
+mopti_htbc,setup_slack_ns,0.049129
 mopti_htbc,timed_endpoints,362512
 mopti_htbc,wire_length_um,1.38218e+07
