@@ -150,17 +150,20 @@ Signals route on Metal1 to Metal5. TopMetal2 belongs to the chip, and the block 
 ============  ============================================  ==========
 Layer         Shapes                                        Coverage
 ============  ============================================  ==========
-Metal1        0.44 um rails along the rows                  
-Metal5        5 um VDD and VSS straps across, every 100 um  10%
+Metal1        0.44 um rails along the rows
+Metal5        5 um straps along the rails, a VDD and VSS    33%
+              pair every 30.24 um, stopping 12 um short of
+              each SRAM
 TopMetal1     10 um VDD and VSS straps up, every 100 um     20%
-Metal5        4 um straps every 20 um over each SRAM,       
-              across its Metal4 stripes
-Ring          5 um on Metal5 (sides across) and TopMetal1   
+Metal5        7 um straps every 20 um over each pool SRAM
+              and 4 um over each slope SRAM, across their
+              Metal4 stripes
+Ring          5 um on Metal5 (sides across) and TopMetal1
               (sides up), 2 um from the core
 ============  ============================================  ==========
 
 The rails join TopMetal1 through stacked vias where the straps cross them, and the Metal5 straps
-join TopMetal1 at every crossing. The SRAMs' ``VDD!`` and ``VDDARRAY!`` both go to VDD and ``VSS!`` to
+along the rails merge with those stacks; the SRAMs' Metal5 straps join TopMetal1 at every crossing. The SRAMs' ``VDD!`` and ``VDDARRAY!`` both go to VDD and ``VSS!`` to
 VSS. The TopMetal1 straps are the block's supply pins.
 
 The supply enters at five taps per rail, at a quarter, half and three quarters of the die. Each VDD
@@ -170,15 +173,18 @@ height. Sign-off's drop analysis feeds the grid at these points only (``power.so
 =================  ===================  ===================
 Point              VDD tap (um)         VSS tap (um)
 =================  ===================  ===================
-(W/4, H/4)         1,180.16, 717.80     1,160.16, 717.80
-(3W/4, H/4)        3,480.16, 717.80     3,460.16, 717.80
-(W/2, H/2)         2,280.16, 1,435.61   2,260.16, 1,435.61
-(W/4, 3H/4)        1,180.16, 2,153.41   1,160.16, 2,153.41
-(3W/4, 3H/4)       3,480.16, 2,153.41   3,460.16, 2,153.41
+(W/4, H/4)         880.16, 570.38       860.16, 570.38
+(3W/4, H/4)        2,780.16, 570.38     2,760.16, 570.38
+(W/2, H/2)         1,780.16, 1,140.77   1,760.16, 1,140.77
+(W/4, 3H/4)        880.16, 1,711.15     860.16, 1,711.15
+(3W/4, 3H/4)       2,780.16, 1,711.15   2,760.16, 1,711.15
 =================  ===================  ===================
 
-The straps were sized from the drop limit (1.6% at the highest load) and the stock grid's 40 mV at
-1.25 times the BIST load. The drop has not been measured on this layout yet.
+``flow/pdn.tcl`` writes these to ``2_pdn.taps``, and the floorplan check compares them with the
+sign-off's ``power.sources``. On layout 012e the project's own static drop at 1.25 times the load,
+fed at these taps, is 1.65% under scan shift and 2.40% under BIST (VSS, fast corner), the latter
+over the 2% limit and open (``signoff/pending``); its worst points lie at the west edge beside the
+pool, 750 um from the nearest taps. Sign-off's ``ir`` check of the func workload passed on 011j.
 
 Scan
 ----
@@ -196,13 +202,14 @@ high) sits at each change of clock domain. It is open in the low phase of the la
 ==============================  ===================================
 Figure                          Value
 ==============================  ===================================
-Scan flops                      68,263
-Chain length                    4,266 to 4,267
-Lockup latches                  3, all in chain 1
-Mean hop between scan flops     16.5 um
+Scan flops                      36,975
+Chain length                    2,310 to 2,311
+Lockup latches                  3, all in chain 2
+Mean hop between scan flops     16.7 um
 ==============================  ===================================
 
-The chain order and lengths are handed off in ``build/flow/3_place.chains``, one line per chain
+The figures are those of layout 012e. The chain order and lengths are written to
+``build/flow/3_place.chains`` and handed off in ``handoff/scan_chains.txt``, one line per chain
 (number, length, lockups) followed by its cells from ``scan_in`` to ``scan_out``. ``scan_en`` gets a
 buffer tree from the design-rule repair (fan-out 8). Its pin stands beside the TAP pins, because in
 shift the falling-edge ``tdo`` register takes ``scan_en`` half a period after the shift clock, which
@@ -220,6 +227,14 @@ edge. Where a branch would then drive more than eight inputs, the SRAM buffers o
 buffer. That gives the read paths more room and saves hold buffers at the SRAM inputs. Hung straight
 on the branch, the pins saw edges of up to 1.2 ns at the typical corner against the SRAM's 0.48 ns
 limit, and two branches drove 14 and 10 inputs.
+
+Sign-off limits each port register's clock arrival to 0.5 ns from the mean (0.6 ns in shift, where
+every flop is a port register). The tree builder takes no such limit without breaking global
+routing (run 011i), so the ECO on the routed layout corrects the tree (``flow/clock_eco.tcl``): a
+leaf buffer whose input wire takes more than 0.1 ns moves to a nearer buffer of the same tree that
+switches about when its driver does, and every buffer above a register later than the mean by
+0.3 ns is upsized (the largest buffer above, the next size at the leaf). On layout 012e sign-off
+measured 0.303 ns in func and 0.507 ns in shift.
 
 Modes
 -----
