@@ -96,3 +96,49 @@ chains, no unknown control output after reset, hold-buffer area 1.05% of the cel
 scan-shift drop 1.65% (VSS, slow corner) pass. The BIST drop fails at 2.25% (VDD) and 2.40% (VSS)
 at the fast corner, now worst at the west edge beside the pool (x = 105 to 142 um), 750 um from
 the nearest taps; on 011j it was 2.13% and 2.14% in the upper slope channel.
+
+Sign-off on 012e
+----------------
+
+The sign-off ran on 012e in groups (``--only``, ``--record``), the decks apart from the timing:
+
+================  ======  ======================================================================
+Check             Result  Notes
+================  ======  ======================================================================
+parasitics        pass    3 corners
+corners           pass    18 items
+slack             pass    84 items; setup +0.049 ns (func slow, ``coef_data[225]`` into its
+                          input register), hold +0.018 ns (shift fast, a scan lockup latch into
+                          the ``tdo`` register)
+electrical        pass    no slew, capacitance or fanout miss; worst slew at an SRAM data pin,
+                          0.362 ns against 0.595
+clocks            pass    port skew 0.303 ns in func (limit 0.5), 0.507 ns in shift (limit 0.6)
+sdc               pass    44 items
+constrained       pass    33 items
+exceptions        pass    20 exceptions
+lvs               pass    11 items, the SRAMs as the kit's black boxes
+design, size      pass
+bench             pass    17 items
+coverage          pass    lines 98.3%, branches 97.5%
+structure, equiv  pass    equiv: every output, register, clock, reset and macro input proved
+gatesim           pass    24 items, synthesized and final netlists
+crossings         pass    14 items
+mutants           pass    28 of 30 and 19 of 20 caught
+rtl               open    5 of 6 items; the same 344 registers paired with the wrong RTL bits
+                          (the check's fault, ``signoff/pending``)
+placement         pass
+antenna, grid     pass
+macros, power     pass    power 359.3 mW
+ir                pass    the func workload, fed at the five taps of each rail
+routing           pass    6 items
+lock              pass
+goals             open    throughput 7.18 samples per cycle at two coders against 13.6
+================  ======  ======================================================================
+
+::
+
+    PASS  slack        84 of 85 items passed   (the 85th: the pending row, since removed)
+    PASS  clocks       44 of 45 items passed   (the same)
+    port_skew/shift/slow_1p08V_125C/clk: 0.50683 ns (at most 0.6); 0 of 36874 port registers over
+    setup/func/slow_1p08V_125C: 0.049129 ns (at least 0), coef_data[225] to u_coef_ingress.pin_beat_q[225]
+    hold/shift/fast_1p32V_m40C: 0.017823 ns (at least 0), scan_lockup_2_1/Q to u_tap.tdo_q$_DFF_NN0_/SCD
