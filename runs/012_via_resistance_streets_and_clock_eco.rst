@@ -117,6 +117,8 @@ sdc               pass    44 items
 constrained       pass    33 items
 exceptions        pass    20 exceptions
 lvs               pass    11 items, the SRAMs as the kit's black boxes
+drc               pass    3 items, 7,657 s, the SRAMs as the kit's black boxes; the run notes
+                          that density was not checked
 design, size      pass
 bench             pass    17 items
 coverage          pass    lines 98.3%, branches 97.5%
@@ -142,3 +144,9 @@ goals             open    throughput 7.18 samples per cycle at two coders agains
     port_skew/shift/slow_1p08V_125C/clk: 0.50683 ns (at most 0.6); 0 of 36874 port registers over
     setup/func/slow_1p08V_125C: 0.049129 ns (at least 0), coef_data[225] to u_coef_ingress.pin_beat_q[225]
     hold/shift/fast_1p32V_m40C: 0.017823 ns (at least 0), scan_lockup_2_1/Q to u_tap.tdo_q$_DFF_NN0_/SCD
+
+With DRC every check of the sign-off has run to an end on 012e; the DRC run alone, with
+``--record``, also reported that it had no figure to record, which is the record item's error
+and not the deck's. The CI script ran on a fresh clone with an empty ``HOME`` beside the DRC and
+passed in 44 min 26 s; its layout is byte for byte that of 012e (the same ``7_final.def``), and
+its ``slack`` run gave the same +0.049 and +0.018 ns.
