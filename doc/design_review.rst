@@ -213,9 +213,9 @@ The build at two coders, the release stages of the datapath reset and the earlie
    * - D2
      - Two coders give 6.83 samples per cycle against the 6.37 of 4:2:2. A window with an odd count codes its last round with one coder idle, so odd windows under 15 code-blocks fall below 4:2:2, and a refinement hold stalls both coders.
      - medium
-     - Not fixed. The condition on window sizes is not yet stated in the specification.
-     - bench run ``workload`` (7.18 samples per cycle at realistic rates)
-     - open
+     - Not fixed in the design. The specification (Coder time) now states the condition: the built block keeps 4:2:2 for windows with an even count of code-blocks and for odd counts of 15 or more.
+     - bench run ``workload`` (7.18 samples per cycle at realistic rates); the odd-window figure is derived, not measured
+     - specified; the throughput goal stays open
    * - D3
      - If the refinement hold's trail were counted from the cleanup, the hold could stop the cleanup before the line-pair the pass waits for, a deadlock.
      - medium

@@ -24,6 +24,14 @@ The top has one ``reset_sync`` per domain (``core_rst_n``, ``host_side_rst_n`` a
 
 ``dp_hold`` is the OR of the BIST controller's run flag and its synchronized start request, both flops. ``datapath_rst_n`` does not reach the datapath flops directly. It feeds ``NUM_CODERS`` + 2 more ``reset_sync`` instances (four in the two-coder build), one for each coder (``g_coder_reset[k]``), one for the coefficient side (ingress, distributor, pool and crossbar) and one for the rate side (slope unit, slope table, budget ingress, truncation engine and stream egress). Each of these asserts at once and releases two ``clk`` edges later, close to its own flops, so that the release only has to cross one coder or one side within a period. The layout builds a balanced buffer tree on each of their outputs. The datapath therefore leaves reset two cycles after ``core_rst_n`` and two cycles after ``dp_hold`` falls, which only lengthens the idle time around a BIST run. In test mode every bypass passes its pin, so the reset pin alone drives the datapath reset, because ``dp_hold`` is then just another scan flop. The register file, the core side of the register port and the BIST controller use ``core_rst_n``, so a BIST run leaves the registers alone.
 
+Each coder runs on a clock of its own, ``coder_clk[k]``, from a ``cg_gate`` at the top (``g_coder[k].u_clock_gate``) whose enable is
+
+.. code-block:: text
+
+    coder_clock_enable = not dp_hold
+
+A BIST run holds the coders in reset anyway, so their clocks stop for the run: the two coders hold 32,072 of the block's 36,984 flops, and their clock pins and clock tree were nearly half of the BIST load on the supply (about 200 mW of 451 mW at the fast corner after the clock tree of layout 012e, run 013). The gate closes on the clock after ``dp_hold`` rises, when the asserted reset has already cleared the coder, and opens on the first clock after ``dp_hold`` falls, two clocks before the coder's reset stage releases, so every coder flop sees clock edges in reset before its first active edge. ``scan_en`` opens the gate on its test-enable pin for shift. In capture the gate follows ``dp_hold``, whose two flops are loaded by scan like any other, so a pattern opens or closes it. ``test_mode`` stays out of the enable, because it comes from ``tck``, and a change of it in the middle of a run would reach the gate's latch at any point of the ``clk`` cycle. Outside a BIST run, and whenever ``dp_hold`` is low, the coders' clocks run on every edge, and nothing at the ports or registers differs from a free-running clock. The rest of the datapath, the register file, the register port's core side, the BIST controller and the SRAMs that the run tests keep the free clock.
+
 Register port
 -------------
 

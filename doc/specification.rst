@@ -64,6 +64,8 @@ Coder time
 
 A code-block is 256 quads, one per cycle. The last stripe's refinement (32 stripe columns at two per cycle, 16 cycles), the termination of the five sub-streams and the hand-off of lengths and distortions take at most 44 more, so a coder needs at most 300 cycles per code-block. Four coders then code 4 x 1024 / 300 = 13.65 samples per cycle. 2160p60 4:4:4 needs 3840 x 2160 x 3 x 60 / 156.25 MHz = 9.55 samples per cycle, and two coders (6.8) keep 2160p60 4:2:2 (6.4). The block as built has two coders, so it meets 4:2:2 and misses the 13.6 samples per cycle of four. The input port brings 16 samples per cycle, so it never limits.
 
+A round never mixes windows, so a window of ``n`` code-blocks takes ``ceil(n / 2)`` rounds at two coders, and a window with an odd count codes its last round with one coder idle. At 300 cycles a round such a window runs at 6.83 x n / (n + 1) samples per cycle, which keeps the 6.4 of 2160p60 4:2:2 only from n = 15 up. The built block therefore keeps 4:2:2 for windows with an even count of code-blocks and for odd counts of 15 or more.
+
 The 300 cycles hold while the stream port keeps up. It carries 16 bytes per cycle, and counting the partial last chunk of each of the ten sub-streams of a code-block, the coders stall only above about 8 coded bits per sample over both lanes at four coders, and about 17.5 at the two built. Full-scale code-blocks at low planes (5 to 6 kB over both lanes) exceed that, and then a code-block takes longer than 300 cycles but nothing is lost. The sustained workload uses coefficients at realistic rates, and a full-scale case checks that the stalls lose nothing.
 
 Truncation
@@ -100,7 +102,7 @@ The three clocks (``clk`` 6.4 ns, ``host_clk`` 20 ns, ``tck`` 40 ns) are mutuall
 * The core reset reaches the host side only through a ``sync_2ff`` on ``host_clk`` and acts there as a synchronous control. It clears the returning acknowledge and holds ``host_ack`` low. An asynchronous clear on the host side would make ``host_ack`` fall inside the setup window of the host and of the bridge's own request logic, neither of which is in reset, and the host could take an access as complete while the bridge repeats it.
 * The TAP controller's state register, instruction register and ``test_mode`` flop are reset by ``trst_n`` directly, so the TAP follows TMS from the first TCK edge after ``trst_n`` rises, as the chip's own TAP does.
 
-A memory BIST run holds the datapath in reset from its start to its end. Work in flight is dropped and ``EVENTS.BIST_DROPPED`` tells the host. The hold also keeps every functional SRAM port idle around each ``A_BIST_EN`` change, as the datasheet requires.
+A memory BIST run holds the datapath in reset from its start to its end. Work in flight is dropped and ``EVENTS.BIST_DROPPED`` tells the host. The coders' clocks stop behind a clock gate each for the run, which removes most of the run's load on the supply; the control specification gives the gate's enable. The hold also keeps every functional SRAM port idle around each ``A_BIST_EN`` change, as the datasheet requires.
 
 =========  ==========================================  ===================================================
 Mode       Clocks                                      Held by case analysis

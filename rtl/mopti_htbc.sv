@@ -279,9 +279,27 @@ module mopti_htbc #(
     .coder_idle(coder_idle)
   );
 
+  // A BIST run holds the coders in reset from its start to its end, and their
+  // clocks then stop: the coders carry 32,000 of the 37,000 flops, whose clock
+  // load is otherwise most of the BIST load on the supply. The gate opens on
+  // the first clock after the hold is released, two clocks before the coder's
+  // reset stage releases. test_mode stays out of the enable, since it comes
+  // from tck: in capture the hold flops are set by scan like any other.
+  logic                  coder_clock_enable;
+  logic [NUM_CODERS-1:0] coder_clk;
+
+  assign coder_clock_enable = !dp_hold;
+
   for (genvar coder = 0; coder < NUM_CODERS; coder++) begin : g_coder
-    ht_coder u_ht_coder (
+    cg_gate u_clock_gate (
       .clk(clk),
+      .enable(coder_clock_enable),
+      .test_enable(scan_en),
+      .gclk(coder_clk[coder])
+    );
+
+    ht_coder u_ht_coder (
+      .clk(coder_clk[coder]),
       .rst_n(coder_rst_n[coder]),
       .block_start(block_start[coder]),
       .block_index(block_index[9*coder +: 9]),
