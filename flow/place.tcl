@@ -104,6 +104,45 @@ fence_tap
 global_placement -timing_driven -density 0.70
 foreach flop $captured { $flop setPlacementStatus PLACED }
 
+# The channels between facing pool SRAM pin edges belong to the capture registers, write
+# pipeline and BIST compare logic. Global placement pulls coder cells in after the crossbar
+# cells there (up to 510 in one channel), and their nets then fill the channel's mouth, which
+# global routing could not cross. Those cells go to the channel's mouth, outside the halo.
+proc clear_sram_channels {master_name unit_pattern gap_limit mouth_offset} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set srams {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} { lappend srams $inst }
+    }
+    set channels {}
+    foreach lower $srams {
+        foreach upper $srams {
+            set a [$lower getBBox]
+            set b [$upper getBBox]
+            set gap [expr {[$b yMin] - [$a yMax]}]
+            if {$gap <= 0 || $gap > $gap_limit * $dbu} continue
+            if {[$a xMin] != [$b xMin] || [$a xMax] != [$b xMax]} continue
+            lappend channels [list [$a xMin] [$a yMax] [$a xMax] [$b yMin]]
+        }
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match $unit_pattern [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        foreach channel $channels {
+            lassign $channel x0 y0 x1 y1
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                $inst setLocation [expr {$x1 + round($mouth_offset * $dbu)}] $y
+                incr moved
+                break
+            }
+        }
+    }
+    puts "place: [llength $channels] SRAM channels, $moved coder cells moved to their mouths"
+}
+clear_sram_channels RM_IHPSG13_1P_256x64_c2_bm_bist {g_coder*} 100.0 25.0
+
 # Chains in columns of 25 um. None may end on the first stage of a synchronizer.
 stitch_scan_chains clk 25.0 {*.meta_q*} $flow_dir/3_place.chains
 
