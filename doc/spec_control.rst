@@ -30,7 +30,7 @@ Each coder runs on a clock of its own, ``coder_clk[k]``, from a ``cg_gate`` at t
 
     coder_clock_enable = not dp_hold
 
-A BIST run holds the coders in reset anyway, so their clocks stop for the run: the two coders hold 32,072 of the block's 36,984 flops, and their clock pins and clock tree were nearly half of the BIST load on the supply (about 200 mW of 451 mW at the fast corner after the clock tree of layout 012e, run 013). The gate closes on the clock after ``dp_hold`` rises, when the asserted reset has already cleared the coder, and opens on the first clock after ``dp_hold`` falls, two clocks before the coder's reset stage releases, so every coder flop sees clock edges in reset before its first active edge. ``scan_en`` opens the gate on its test-enable pin for shift. In capture the gate follows ``dp_hold``, whose two flops are loaded by scan like any other, so a pattern opens or closes it. ``test_mode`` stays out of the enable, because it comes from ``tck``, and a change of it in the middle of a run would reach the gate's latch at any point of the ``clk`` cycle. Outside a BIST run, and whenever ``dp_hold`` is low, the coders' clocks run on every edge, and nothing at the ports or registers differs from a free-running clock. The rest of the datapath, the register file, the register port's core side, the BIST controller and the SRAMs that the run tests keep the free clock.
+A BIST run holds the coders in reset anyway, so their clocks stop for the run: the two coders hold 32,072 of the block's 36,984 flops, and their clock pins and clock tree were nearly half of the BIST load on the supply (about 200 mW of 451 mW at the fast corner after the clock tree of layout 012e, run 013). The gate closes on the clock after ``dp_hold`` rises, when the asserted reset has already cleared the coder, and opens on the first clock after ``dp_hold`` falls, two clocks before the coder's reset stage releases, so every coder flop sees clock edges in reset before its first active edge. ``scan_en`` opens the gate on its test-enable pin for shift. In capture the gate follows ``dp_hold``, whose two flops are loaded by scan like any other, so a pattern opens or closes it. ``test_mode`` stays out of the enable, because it comes from ``tck``, and a change of it in the middle of a run would reach the gate's latch at any point of the ``clk`` cycle. Outside a BIST run, and whenever ``dp_hold`` is low, the coders' clocks run on every edge, and nothing at the ports or registers differs from a free-running clock. The rest of the datapath, the register file, the register port's core side and the SRAMs that the run tests keep the free clock, and the BIST controller keeps its own gate (see Memory BIST).
 
 Register port
 -------------
