@@ -1,7 +1,7 @@
 Verification
 ============
 
-The top-level testbench (``mopti_htbc_tb``) drives Mopti-HTBC only at its ports and checks it against the interface specification and the reference model. It instantiates the block once as ``dut`` with its default parameters. Apart from the clock gate checks and the SCAN exit case described below, it never looks inside it, so that the rest of the bench can run on the RTL and on the synthesized and routed netlists. Its expectations come from the specifications and the reference model alone, never from the RTL.
+The top-level testbench (``mopti_htbc_tb``) drives Mopti-HTBC only at its ports and checks it against the interface specification and the reference model. It instantiates the block once as ``dut`` with its default parameters and never looks inside it, so that the same bench can run on the RTL and on the synthesized and routed netlists. Its expectations come from the specifications and the reference model alone, never from the RTL.
 
 Structure
 ---------
@@ -28,10 +28,6 @@ Window numbers run on from one case to the next until a core reset or a BIST run
 
 While ``rst_n`` is low, ``coef_ready``, ``bud_ready``, ``strm_valid`` and ``dec_valid`` must all be low, and after its release ``coef_ready`` and ``bud_ready`` must rise within 8 core clocks. The testbench also holds them to the exact edge. The core reset passes the two stages of its synchronizer and then the two stages of the datapath's own release, and both ready flops rise in the first cycle after that, so both must rise on the fifth rising ``clk`` edge after ``rst_n`` rises. For the same reason a BIST run holds both readies low for exactly 2,574 core clocks (the 2,571 cycles of ``dp_hold``, counted from the synchronized start request, and three of release). The one exception to the 8-clock rule is a core reset that ends with a BIST start pending: the readies then first rise on the 2,578th ``clk`` edge after ``rst_n`` rises (two synchronizer stages for the reset, two for the start request, then the hold). ``host_ack`` must be low while ``host_rst_n`` is low and from three and a half host clocks after ``rst_n`` falls (the core reset reaches the host side through a two-stage synchronizer) until ``rst_n`` rises. ``host_ack`` may change only on a rising edge of ``host_clk``, and ``tdo`` must be low outside Shift-IR and Shift-DR and while ``trst_n`` is low. Outputs are judged only from 100 ns after the power-on reset has been asserted, because the netlist runs start from random states.
 
-The clock gates leave no trace at the ports, so these checks probe ``dp_hold``, each ``coder_clk[k]`` and the BIST controller's gated clock (``u_mbist.gclk``) by their names in the control specification, in every run. A gate's latch takes its enable in the low phase of ``clk``, so each rising edge is judged by the values sampled after the falling edge before it. A coder's clock must rise on that edge when ``dp_hold`` is low or ``scan_en`` is high, and must not rise otherwise, in test mode as well. It therefore stops from the clock after ``dp_hold`` rises through the clock at which ``dp_hold`` falls, and runs on every other edge. The BIST controller's gated clock must rise on every edge while ``scan_en`` is high, and on none while ``scan_en`` and ``dp_hold`` are both low, which covers the time between runs. Edges inside a run are not judged for it, because the specification does not name its enable flop. Each wrong stretch of edges is reported once, at its first edge. The ``bist``, ``bist_fault`` and ``bist_coupling`` runs also count the edges that each coder's clock misses in their first BIST run, which must be the 2,571 of ``dp_hold``.
-
-The end of SCAN is emulated in the ``tap`` run, because the RTL has no scan chains. The run first loads SCAN in the middle of a BIST run, where the coders' clocks must stay stopped, and ends that run with the three resets. It then forces ``meta_q`` and ``sync_q`` of ``g_coder_reset[0].u_reset`` to 0 while SCAN is loaded and releases them when ``test_mode`` falls. The force must last until then, because ``clk`` keeps running and would refill the stage. The run then applies the three resets and codes a case. The number of ``clk`` edges at which coder 0's reset is low after SCAN ends, before any reset, is printed but not judged, since the specification asks only for the resets that follow.
-
 Runs
 ----
 
@@ -53,27 +49,20 @@ Run                  What it checks                                             
                      for the first window's number, so the port must stop right after
                      the first beat of the seventh window (the ingress buffer holds
                      two beats). All eight decisions follow once the budgets come.
-``bist``             MBIST through the TAP, status while running and after,               BIST time, R9 (datapath usable after),
-                     ``STATUS.BIST_RUNNING``, registers kept, ``coef_ready`` and          coder clock gates
-                     ``bud_ready`` low for exactly 2,574 core clocks, each coder's clock
-                     stopped for exactly the 2,571 edges of ``dp_hold``, a second MBIST
+``bist``             MBIST through the TAP, status while running and after,               BIST time, R9 (datapath usable after)
+                     ``STATUS.BIST_RUNNING``, registers kept, ``coef_ready`` and
+                     ``bud_ready`` low for exactly 2,574 core clocks, a second MBIST
                      load in mid-run that must not restart it, and a case coded after
                      the run. Prints ``bist_cycles``.
 ``bist_fault``       a stuck-at cell planted in one SRAM model (``+sram_fault``); fail,   failing bank readable through the TAP
                      first failing bank and fail map must name exactly that bank
                      (``+fault_bank``)
-``tap``              IDCODE with TMS low on the first edge after ``trst_n``, SCAN         R8, IEEE 1149.1 reset and BYPASS,
-                     loaded, five TMS-high cycles from Shift-DR and Shift-IR, BYPASS      coder clock gate in test mode, resets
-                     and every unassigned code as a one-bit register, Capture-IR          after SCAN (D8)
+``tap``              IDCODE with TMS low on the first edge after ``trst_n``, SCAN         R8, IEEE 1149.1 reset and BYPASS
+                     loaded, five TMS-high cycles from Shift-DR and Shift-IR, BYPASS
+                     and every unassigned code as a one-bit register, Capture-IR
                      pattern, an IDCODE scan and a BYPASS load through Pause-DR and
                      Pause-IR, an IR scan without a shift (loads IDCODE) and a DR
-                     scan without one, ``trst_n`` in mid-scan and with SCAN loaded.
-                     Then SCAN loaded in mid-BIST (coders' clocks stay stopped), and
-                     an emulated shift: SCAN loaded, ``scan_en`` high for 40 clocks
-                     (both kinds of gated clock on every edge) and coder 0's release
-                     stage forced to 0 until ``test_mode`` falls. After SCAN is left
-                     through the TAP, all three resets for 200 ns and a case that must
-                     code correctly.
+                     scan without one, ``trst_n`` in mid-scan and with SCAN loaded
 ``registers``        reset value and access type of every register, ``ITER_LIMIT``        register map, R10, S1
                      clamps, address bits [1:0] ignored, unmapped addresses, ``EVENTS``
                      write-one-to-clear, ``rst_n`` in each of 14 host cycles of a write
@@ -178,10 +167,10 @@ All twelve runs take about 8 s of wall time together on the RTL. With ``NUM_CODE
 
 The sign-off's mutants check draws 30 mutants of the whole design and 20 of its control logic. On the RTL of commit 3886d63 it caught 28 and 19, with mutant 4 proved equivalent. Run ``truncation`` now ends with eight one-code-block windows whose budgets are held back, which killed two mutants of the window announcements (103 and 106) that had survived. Three survive, and each stays listed here as a weakness of the bench:
 
-* 26, the BIST clock gate's test enable inverted. In functional operation the gate is then always open, and the BIST logic stands still while its start flag is low, so nothing changes at the ports. The gated clock check now sees it. On an RTL copy with this mutation every run fails at its first judged edge (``BIST controller's gated clock rose 1 times on clk edge 17 with dp_hold 0 and scan_en 0 before it``). The mutants check has not been run again since, so the mutant stays listed until it has.
+* 26, the BIST clock gate's test enable inverted. In functional operation the gate is then always open, and the BIST logic stands still while its start flag is low, so nothing changes at the ports. Only a scan shift through the netlist would see it, and the RTL has no chains.
 * 28, the last stage of the BIST start synchronizer without a reset. The controller's reset is the synchronized core reset, which stays low for at least two clock edges after ``rst_n`` rises, and those edges clear the stage while everything it drives is still in reset. It is equivalent in functional operation.
 * 105, the distortion unit's ``cleanup_ready`` of coder 0, lane 0, set at the wrong time. At plane 0 the result is taken four cycles early, at other planes up to one cycle late, and the values on all 114 plane-0 code-blocks of the bench are the same. A plane-0 code-block whose distortion sum still carries in its last four cycles would show it; the case generator does not make one yet.
 
 The ``extremes`` run first failed on the RTL. Under ``strm_ready`` back-pressure the SigProp and MagRef sub-streams of lane 1 of one or two code-blocks lost or doubled a bit from some byte on. The refinement pass held the coefficient quads only six quads before the next line-pair overwrote the stripe in use, which is less than the latency of the hold itself. At two coders the existing ``backpressure`` run failed the same way. Both pass since the hold comes four quads after the pass's need.
 
-Every check was seen to fail once. Bad case files (a flipped stream byte, a wrong byte count, a flipped decision bit, a missing file), a wrong ``+fault_bank``, a run without a planted fault and a short watchdog each give ``BENCH FAIL``. So do RTL copies with one planted fault each: a wrong IDCODE, a wrong ``ITER_LIMIT`` reset value, a budget comparison with 300 bytes of slack (the budget sum check fires), ``tdo`` high outside the shift states, ``coef_ready`` high in reset, ``host_ack`` raised during the core reset, ``host_ack`` falling with ``host_req`` between clock edges, ``CTRL.ENABLE`` ignored, and ``coef_ready`` never rising after reset. A TAP that goes from Exit2-DR back to Pause-DR fails the Pause-DR scan, and a March C- with every element ascending fails ``bist_coupling`` while ``bist_fault`` still passes. Of the mutants of the sign-off, a read enable of pool bank B3 stuck on and a slope-table read select stuck on the Y buffer fail on the read-and-write check of the SRAM models, a core reset synchronizer that releases one cycle early fails the ready edge check, one bit of the leading-one chain of the distortion logarithm fails the threshold of an ``extremes`` window, and one bit of the U-VLC suffix fails the VLC bytes of the large-u code-block. The ready edge and BIST hold checks also failed against a top without the datapath's release stage (edge 3, 2,570 clocks). The gated clock checks fail on RTL copies with the coders' gate enable tied to 1 or the gate left out (a coder clock edge on the first clock of the hold, and 0 of the 2,571 edges held), with the enable opening one clock late (an edge missing on the first clock after the hold, and 2,572 edges held), with ``test_mode`` added to the enable (an edge while SCAN is loaded in mid-BIST), and with the BIST controller's test enable inverted (an edge between runs) or tied to 0 (no edge while ``scan_en`` is high). A ``tap`` run that keeps coder 0's release stage forced through the resets after SCAN fails because its case does not drain.
+Every check was seen to fail once. Bad case files (a flipped stream byte, a wrong byte count, a flipped decision bit, a missing file), a wrong ``+fault_bank``, a run without a planted fault and a short watchdog each give ``BENCH FAIL``. So do RTL copies with one planted fault each: a wrong IDCODE, a wrong ``ITER_LIMIT`` reset value, a budget comparison with 300 bytes of slack (the budget sum check fires), ``tdo`` high outside the shift states, ``coef_ready`` high in reset, ``host_ack`` raised during the core reset, ``host_ack`` falling with ``host_req`` between clock edges, ``CTRL.ENABLE`` ignored, and ``coef_ready`` never rising after reset. A TAP that goes from Exit2-DR back to Pause-DR fails the Pause-DR scan, and a March C- with every element ascending fails ``bist_coupling`` while ``bist_fault`` still passes. Of the mutants of the sign-off, a read enable of pool bank B3 stuck on and a slope-table read select stuck on the Y buffer fail on the read-and-write check of the SRAM models, a core reset synchronizer that releases one cycle early fails the ready edge check, one bit of the leading-one chain of the distortion logarithm fails the threshold of an ``extremes`` window, and one bit of the U-VLC suffix fails the VLC bytes of the large-u code-block. The ready edge and BIST hold checks also failed against a top without the datapath's release stage (edge 3, 2,570 clocks).

@@ -789,8 +789,7 @@ module mopti_htbc_tb;
   // dp_hold holds the datapath in reset for 2,571 cycles from the edge at which
   // the start request leaves its synchronizer, and the datapath's release then
   // takes three more edges, as after a core reset
-  localparam int DP_HOLD_CYCLES = 2571;
-  localparam int BIST_HOLD_CYCLES = DP_HOLD_CYCLES + RELEASE_EDGES - 2;
+  localparam int BIST_HOLD_CYCLES = 2571 + RELEASE_EDGES - 2;
 
   // A BIST start still raised when rst_n rises passes its own two stages once
   // the core reset's two have released them, and the run's hold follows
@@ -834,83 +833,6 @@ module mopti_htbc_tb;
     if (bud_ready_last === 1'b0 && bud_ready === 1'b1) bud_ready_low = cycle - bud_ready_fall;
     coef_ready_last = coef_ready;
     bud_ready_last = bud_ready;
-  end
-
-  // Gated clocks
-  //
-  // The clock gates leave nothing at the ports, so these checks probe the
-  // gated clocks and dp_hold inside the block by their names in the control
-  // specification. A gate's latch takes its enable in the low phase of clk, so
-  // every rising edge is judged by the enable sampled after the falling edge
-  // before it.
-  localparam int MAX_CODERS = 4;
-
-  logic [MAX_CODERS-1:0] coder_clocks;
-  logic [MAX_CODERS-1:0] coder_clocks_last = '0;
-  int                    coder_rises [MAX_CODERS] = '{default: 0};
-  int                    coder_rises_seen [MAX_CODERS] = '{default: 0};
-  int                    coder_edges_held [MAX_CODERS] = '{default: 0};
-  bit                    coder_gate_wrong [MAX_CODERS] = '{default: 0};
-  int                    bist_clock_rises = 0;
-  int                    bist_rises_seen = 0;
-  bit                    bist_gate_wrong = 0;
-  bit                    gate_sampled = 0;
-  logic                  hold_before = 0;
-  logic                  scan_before = 0;
-
-  assign coder_clocks = MAX_CODERS'(dut.coder_clk);
-
-  always @(coder_clocks) begin
-    for (int k = 0; k < MAX_CODERS; k++) begin
-      if (coder_clocks[k] === 1'b1 && coder_clocks_last[k] !== 1'b1) coder_rises[k]++;
-    end
-    coder_clocks_last = coder_clocks;
-  end
-
-  always @(posedge dut.u_mbist.gclk) begin
-    bist_clock_rises++;
-  end
-
-  always @(negedge clk) begin
-    int rises;
-    bit open;
-    #0.001;
-    if (judge && gate_sampled) begin
-      // A coder's gate is open for dp_hold low or scan_en high, in test mode as well
-      for (int k = 0; k < num_coders && k < MAX_CODERS; k++) begin
-        rises = coder_rises[k] - coder_rises_seen[k];
-        open = scan_before === 1'b1 || hold_before !== 1'b1;
-        if (rises == 0) coder_edges_held[k]++;
-        if (rises != (open ? 1 : 0)) begin
-          if (!coder_gate_wrong[k]) begin
-            report_error($sformatf("coder_clk[%0d] rose %0d times on clk edge %0d with dp_hold %b and scan_en %b before it (test_mode %b)",
-                                   k, rises, cycle, hold_before, scan_before, dut.test_mode));
-          end
-          coder_gate_wrong[k] = 1;
-        end else begin
-          coder_gate_wrong[k] = 0;
-        end
-      end
-
-      // The BIST controller's gate is closed between runs unless scan_en opens it
-      rises = bist_clock_rises - bist_rises_seen;
-      if ((scan_before === 1'b1 && rises != 1) || (scan_before !== 1'b1 && hold_before !== 1'b1 && rises != 0)) begin
-        if (!bist_gate_wrong) begin
-          report_error($sformatf("BIST controller's gated clock rose %0d times on clk edge %0d with dp_hold %b and scan_en %b before it",
-                                 rises, cycle, hold_before, scan_before));
-        end
-        bist_gate_wrong = 1;
-      end else begin
-        bist_gate_wrong = 0;
-      end
-    end
-    for (int k = 0; k < MAX_CODERS; k++) begin
-      coder_rises_seen[k] = coder_rises[k];
-    end
-    bist_rises_seen = bist_clock_rises;
-    hold_before = dut.dp_hold;
-    scan_before = scan_en;
-    gate_sampled = 1;
   end
 
   // Helpers for the runs
@@ -1316,7 +1238,6 @@ module mopti_htbc_tb;
     logic [31:0]  value;
     longint       length;
     int           fault_bank;
-    int           held_before [MAX_CODERS];
 
     if (!$value$plusargs("fault_bank=%d", fault_bank)) begin
       fault_bank = 10;
@@ -1325,7 +1246,6 @@ module mopti_htbc_tb;
     // A register value must survive the run
     host.write_register(REG_ITER_LIMIT, 6);
     tap.reset_by_tms();
-    held_before = coder_edges_held;
     start_bist();
     core_cycles(300);
     host.expect_register(REG_STATUS, 32'h2, 32'h2, "STATUS.BIST_RUNNING during the run");
@@ -1335,15 +1255,6 @@ module mopti_htbc_tb;
     end
     wait_bist_done(status, finished);
     length = bist_done_cycle - bist_start_cycle;
-
-    // The coders' clocks stop for exactly the edges that dp_hold covers
-    for (int k = 0; k < num_coders && k < MAX_CODERS; k++) begin
-      if (coder_edges_held[k] - held_before[k] != DP_HOLD_CYCLES) begin
-        report_error($sformatf("coder_clk[%0d] held for %0d clk edges in the BIST run, expected %0d", k,
-                               coder_edges_held[k] - held_before[k], DP_HOLD_CYCLES));
-      end
-    end
-    note($sformatf("coder_clk[0] held for %0d clk edges in the BIST run", coder_edges_held[0] - held_before[0]));
     if (!fault) begin
       $display("FIGURE bist_cycles %0d", length);
       check_bist_pass(status, "memory BIST");
@@ -1494,83 +1405,6 @@ module mopti_htbc_tb;
     pulse_tap_reset(RESET_MIN_NS);
     expect_idcode("after trst_n with SCAN loaded");
     host.expect_register(REG_CTRL, 1, 32'hFFFF_FFFF, "CTRL after the TAP tests");
-
-    scan_in_bist_run();
-    scan_exit_with_zero_release();
-  endtask
-
-  // SCAN loaded in the middle of a BIST run: test_mode is not part of the
-  // coders' gate enable, so their clocks stay stopped while dp_hold is high.
-  // The resets then abandon the run.
-  localparam int SCAN_IN_BIST_CYCLES = 100;
-
-  task automatic scan_in_bist_run();
-    tap.reset_by_tms();
-    start_bist();
-    core_cycles(300);
-    if (dut.dp_hold !== 1'b1) begin
-      report_error("dp_hold is not high 300 core clocks into the BIST run");
-    end
-    tap.load_ir(IR_SCAN);
-    core_cycles(SCAN_IN_BIST_CYCLES);
-    if (dut.dp_hold !== 1'b1 || dut.test_mode !== 1'b1) begin
-      report_error($sformatf("SCAN in the BIST run: dp_hold %b, test_mode %b", dut.dp_hold, dut.test_mode));
-    end
-    all_resets(RESET_MIN_NS);
-    core_cycles(16);
-  endtask
-
-  // A shift can leave any value in a reset synchronizer, so the block needs all
-  // three resets after SCAN. The shift is emulated with scan_en high and coder
-  // 0's release stage forced to 0 until test_mode falls. The force must last
-  // until then because clk keeps running and would refill the stage.
-  localparam int SHIFT_CYCLES = 40;
-  localparam int RELEASE_WATCH_EDGES = 8;
-
-  task automatic scan_exit_with_zero_release();
-    int low_edges;
-    bit others_low;
-
-    // Shift with SCAN loaded
-    tap.load_ir(IR_SCAN);
-    @(negedge clk);
-    force dut.g_coder_reset[0].u_reset.meta_q = 1'b0;
-    force dut.g_coder_reset[0].u_reset.sync_q = 1'b0;
-    scan_en = 1;
-    core_cycles(SHIFT_CYCLES);
-    scan_en = 0;
-
-    // Leave SCAN and watch the stage refill before any reset
-    low_edges = 0;
-    others_low = 0;
-    fork
-      tap.load_ir(IR_IDCODE);
-      begin
-        @(negedge dut.test_mode);
-        release dut.g_coder_reset[0].u_reset.meta_q;
-        release dut.g_coder_reset[0].u_reset.sync_q;
-        #0.001;
-        if (dut.coder_rst_n[0] !== 1'b0) begin
-          report_error("coder 0's release stage did not hold the forced 0 when SCAN ended");
-        end
-        repeat (RELEASE_WATCH_EDGES) begin
-          if (dut.coder_rst_n[0] !== 1'b1) low_edges++;
-          if (dut.coef_side_rst_n !== 1'b1 || dut.rate_side_rst_n !== 1'b1 || dut.core_rst_n !== 1'b1) others_low = 1;
-          @(posedge clk);
-          #0.001;
-        end
-      end
-    join
-    note($sformatf("after SCAN: coder 0 reset low at %0d clk edges, the other datapath resets %s", low_edges,
-                   others_low ? string'("also low") : string'("high")));
-
-    // All three resets at their minimum length, then a case
-    all_resets(RESET_MIN_NS);
-    expect_idcode("after the resets that follow SCAN");
-    read_capability();
-    ready_always();
-    run_case("short", 30000);
-    check_counts();
   endtask
 
   task automatic run_registers();

@@ -12,7 +12,7 @@ sources=$(ls rtl/*.sv)
 cells="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 
 echo "build: $build/obj"
-if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --build-jobs "${TB_JOBS:-4}" \
+if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --build-jobs 4 \
     --top-module mopti_htbc_tb -Mdir "$build/obj" -o mopti_htbc_tb \
     $sources "${bench[@]}" -v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v" \
     > "$build/build.log" 2>&1; then
