@@ -252,3 +252,56 @@ The build at two coders, the release stages of the datapath reset and the earlie
      - ``rst_n`` must be applied for its minimum length after SCAN ends, as for the three domain synchronizers.
      - not tested
      - open
+
+Review of the coders' clock gates
+---------------------------------
+
+The clock gates on the coders were reviewed by a reader given only the requirements and the changed specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 25 20 13
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - The claimed saving was not shown against the three loads by one method, and the SRAM figure of the plan (227 mW) differs from the load's.
+     - medium
+     - The drop check prices all three corners from the Liberty (210 mW in the SRAMs at the fast corner, below the datasheet estimate of the plan); the func load is sign-off's ``ir``.
+     - project's drop check on 012e and 013 (``runs/013_coder_clock_gates.rst``)
+     - run: BIST 1.69%, shift 1.51% on 013
+   * - E2
+     - ``test_mode`` in the enable comes from ``tck``, so SCAN loaded during a BIST run would change the enable anywhere in the ``clk`` cycle.
+     - medium
+     - The enable is ``not dp_hold`` alone; ``scan_en`` opens the gate for shift.
+     - reading; sign-off ``crossings`` not yet run on 013
+     - fixed
+   * - E3
+     - With ``test_mode`` forcing the enable, a stuck-at fault on the enable could not be tested.
+     - low
+     - Removed with E2: ``dp_hold`` comes from scan flops.
+     - not tested (no pattern generation is run)
+     - fixed
+   * - E4
+     - Each coder tree starts behind its gate, and the skew against the free branches may cost hold, port budgets or port skew.
+     - medium
+     - None in the design; the tree and repairs of the flow.
+     - sign-off ``slack`` and ``clocks`` on 013
+     - open: shift port skew 0.613 ns against 0.6
+   * - E5
+     - No test shows the gates closing and opening.
+     - medium
+     - A bench monitor of the gated clocks was written and failed on bad inputs, but it reads internal signals, which the sign-off's design check forbids, so it was taken out.
+     - not tested
+     - open
+   * - E6
+     - The freeze statement and a flop count in the specification were out of date.
+     - low
+     - Corrected.
+     - reading
+     - fixed
+

@@ -181,10 +181,10 @@ Point              VDD tap (um)         VSS tap (um)
 =================  ===================  ===================
 
 ``flow/pdn.tcl`` writes these to ``2_pdn.taps``, and the floorplan check compares them with the
-sign-off's ``power.sources``. On layout 012e the project's own static drop at 1.25 times the load,
-fed at these taps, is 1.65% under scan shift and 2.40% under BIST (VSS, fast corner), the latter
-over the 2% limit and open (``signoff/pending``); its worst points lie at the west edge beside the
-pool, 750 um from the nearest taps. Sign-off's ``ir`` check of the func workload passed on 011j.
+sign-off's ``power.sources``. On layout 013 the project's own static drop at 1.25 times the load,
+fed at these taps, is 1.51% under scan shift and 1.69% under BIST (fast corner), both within the
+2% limit; the BIST drop is worst at the west edge beside the pool. On 012e, before the coders'
+clock gates, the BIST drop was 2.40%. Sign-off's ``ir`` check of the func workload passed on 012e.
 
 Scan
 ----
@@ -298,8 +298,10 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit c525f51 with ``NUM_CODERS`` = 2. Later RTL changes need a reason from a
-report, a review or a failing test. One has followed, for review finding D4 (commit 3886d63): the
-synchronized BIST start request holds the datapath too. It took the cell area to 3,761,532 um2,
+report, a review or a failing test. One has followed for review finding D4 (commit 3886d63): the
+synchronized BIST start request holds the datapath too. A second (commit 7eaa318) stops the
+coders' clocks during a BIST run, for the BIST drop of the project's check (run 013), and adds two
+clock gates of 30.8 um2 each. It took the cell area to 3,761,532 um2,
 which derives a die one site narrower, and the floorplan keeps the frozen outline below. The
 outline that follows from the frozen RTL, for the limits:
 

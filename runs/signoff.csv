@@ -8,11 +8,11 @@ mopti_htbc,core_area_um2,8.0699e+06
 mopti_htbc,die_area_um2,8.32014e+06
 mopti_htbc,excepted_endpoints,19152
 mopti_htbc,exceptions,20
-mopti_htbc,hold_slack_ns,0.017823
+mopti_htbc,hold_slack_ns,0.052641
 mopti_htbc,max_delays_ns,6.4
 mopti_htbc,period_ns,6.4
 mopti_htbc,power_mw,359.304
-mopti_htbc,setup_slack_ns,0.049129
+mopti_htbc,setup_slack_ns,0.044974
 mopti_htbc,synth_cells,195409
-mopti_htbc,timed_endpoints,362512
+mopti_htbc,timed_endpoints,362522
 mopti_htbc,wire_length_um,1.33e+07
