@@ -207,3 +207,83 @@ proc report_register_clock_spread {clock} {
     puts "clock eco: $clock registers clocked at [format %.3f $mean] ns on average, latest\
         [format %+.3f [expr {$latest - $mean}]], earliest [format %+.3f [expr {$earliest - $mean}]], $over over +0.5 ns"
 }
+
+# Buffers of a clock's whole network, clock gates' branches included, as a dict:
+# name -> parent (a buffer or a clock gate, or "" at the port).
+proc clock_network_buffers {clock_port} {
+    set block [ord::get_db_block]
+    set tree {}
+    set front [list [list [[$block findBTerm $clock_port] getNet] ""]]
+    while {[llength $front]} {
+        set next {}
+        foreach entry $front {
+            lassign $entry net parent
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {[string match {sg13g2_buf_*} $master]} {
+                    set out X
+                } elseif {[string match {sg13g2_*lgcp_*} $master] && $pin eq "CLK"} {
+                    set out GCLK
+                } else {
+                    continue
+                }
+                set name [$inst getName]
+                if {[dict exists $tree $name]} continue
+                dict set tree $name $parent
+                lappend next [list [[$inst findITerm $out] getNet] $name]
+            }
+        }
+        set front $next
+    }
+    return $tree
+}
+
+# A leaf that sits far from every buffer of its own branch (a clock gate's branch may span the
+# die with few registers in a corner) is driven over a long wire, which also slows the leaf by
+# its input slew. Four slope-bank BIST registers were clocked 0.61 ns after the mean so on
+# layout 013, against the shift port skew limit of 0.6 ns, the nearest buffer of their gated
+# branch standing 580 um away. A repeater at the middle of each such wire, moved off any SRAM,
+# splits it in two.
+proc repeat_long_leaf_wires {clock_port wire_limit} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set tree [clock_network_buffers $clock_port]
+    set repeated 0
+    dict for {name parent} $tree {
+        if {$parent eq "" || ![string match clkbuf_leaf_* $name]} continue
+        set parent_inst [$block findInst $parent]
+        set out [expr {[string match {*lgcp*} [[$parent_inst getMaster] getName]] ? "GCLK" : "X"}]
+        set wire [expr {[pin_arrival $name/A] - [pin_arrival $parent/$out]}]
+        if {$wire <= $wire_limit} continue
+        lassign [inst_xy [$block findInst $name]] x0 y0
+        lassign [inst_xy $parent_inst] x1 y1
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        crosses_macro [list $x $y] [list $x $y]
+        foreach box $::clock_eco_macro_boxes {
+            lassign $box mx0 my0 mx1 my1
+            if {$x <= $mx0 || $x >= $mx1 || $y <= $my0 || $y >= $my1} continue
+            # to the nearest edge of the SRAM, 5 um out
+            set margin [expr {5 * $dbu}]
+            set moves [list [list [expr {$mx0 - $margin}] $y] [list [expr {$mx1 + $margin}] $y] \
+                [list $x [expr {$my0 - $margin}]] [list $x [expr {$my1 + $margin}]]]
+            set best ""
+            set best_distance Inf
+            foreach move $moves {
+                set distance [expr {abs([lindex $move 0] - $x) + abs([lindex $move 1] - $y)}]
+                if {$distance < $best_distance} { set best $move; set best_distance $distance }
+            }
+            lassign $best x y
+        }
+        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $name/A] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name clkrep_$name -net_name clkrep_net
+        puts "clock eco: $name driven over a [format %.3f $wire] ns wire from $parent, repeater at\
+            [format %.0f [expr {double($x) / $dbu}]] [format %.0f [expr {double($y) / $dbu}]] um"
+        incr repeated
+    }
+    puts "clock eco: $repeated long leaf wires of $clock_port repeated"
+}

@@ -39,6 +39,7 @@ global_route -start_incremental
 source flow/clock_eco.tcl
 report_register_clock_spread clk
 reconnect_long_branches clk clk 0.1 8
+repeat_long_leaf_wires clk 0.25
 upsize_late_branches clk clk 0.3
 report_register_clock_spread clk
 

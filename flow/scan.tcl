@@ -144,6 +144,30 @@ proc output_net {inst} {
     return $net
 }
 
+# The RTL ties each scan_out low, and synthesis drives the port through a buffer from a shared
+# tie net. Once the port is taken off, that buffer and its net are dead but keep the port's
+# name, and the routed netlist then showed two drivers on the port (layout 013). A net with
+# no port and no load is removed with its tie or buffer driver, and so on up while the input
+# net of a removed buffer is left with no load.
+proc remove_dead_driver {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set iterms [$net getITerms]
+        if {[llength $iterms] > 1} return
+        if {[llength $iterms] == 0} { odb::dbNet_destroy $net; return }
+        set driver [lindex $iterms 0]
+        if {![$driver isOutputSignal]} return
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_tie* $master] && ![string match sg13g2_buf_* $master]} return
+        set upstream NULL
+        if {[string match sg13g2_buf_* $master]} { set upstream [[$inst findITerm A] getNet] }
+        puts "scan: dead [$inst getName] ($master) on [$net getName] removed"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+
 proc place_beside {inst near} {
     lassign [$near getLocation] x y
     $inst setLocation $x $y
@@ -274,13 +298,7 @@ proc stitch_scan_chains {core_clock column_width avoid_end chain_file} {
         set tied [$out getNet]
         $out disconnect
         $out connect [output_net [lindex $chain end 0]]
-        if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
-            set tie [[lindex [$tied getITerms] 0] getInst]
-            if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
-                odb::dbInst_destroy $tie
-                odb::dbNet_destroy $tied
-            }
-        }
+        if {$tied ne "NULL"} { remove_dead_driver $tied }
         incr lockups $chain_lockups
         lappend lengths [llength $chain]
         puts $channel "chain $k [llength $chain] $chain_lockups"
