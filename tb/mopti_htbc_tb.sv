@@ -1298,6 +1298,17 @@ module mopti_htbc_tb;
     run_case("short", 30000);
   endtask
 
+  // scan_en only opens the clock gates in the RTL, since the chains exist
+  // only in the netlist. It changes on a falling clk edge, like the data inputs.
+  localparam int SCAN_ENABLE_CYCLES = 40;
+
+  task automatic scan_enable_pulse(input int cycles);
+    @(negedge clk);
+    scan_en = 1;
+    core_cycles(cycles);
+    scan_en = 0;
+  endtask
+
   task automatic expect_idcode(input string what);
     logic [63:0] captured;
     logic [63:0] pattern;
@@ -1405,6 +1416,26 @@ module mopti_htbc_tb;
     pulse_tap_reset(RESET_MIN_NS);
     expect_idcode("after trst_n with SCAN loaded");
     host.expect_register(REG_CTRL, 1, 32'hFFFF_FFFF, "CTRL after the TAP tests");
+
+    // Shift enable with SCAN loaded and no BIST run. Leaving SCAN takes all
+    // three resets before the block is used again, a BIST run included.
+    tap.load_ir(IR_SCAN);
+    scan_enable_pulse(SCAN_ENABLE_CYCLES);
+    all_resets(RESET_MIN_NS);
+
+    // SCAN loaded in mid-run, then shift enable over the held coders
+    start_bist();
+    core_cycles(300);
+    tap.load_ir(IR_SCAN);
+    scan_enable_pulse(SCAN_ENABLE_CYCLES);
+    core_cycles(20);
+
+    // All three resets end SCAN and the run, and the block then codes again
+    all_resets(RESET_MIN_NS);
+    expect_idcode("after all resets following SCAN");
+    ready_always();
+    run_case("short", 30000);
+    check_counts();
   endtask
 
   task automatic run_registers();
