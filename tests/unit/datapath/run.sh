@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Datapath unit tests: lint, the pool path bench and the stream egress bench
+# Datapath unit tests: lint, the pool path, stream egress and distortion benches
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -7,7 +7,7 @@ root=$(cd "$here/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/datapath}
 seeds=${SEEDS:-"1 2 3"}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-rtl=$root/rtl
+rtl=${RTL_DIR:-$root/rtl}
 
 passed=0
 failed=0
@@ -42,7 +42,7 @@ if [ "$failed" -ne 0 ]; then
 fi
 
 # lint
-for unit in coef_ingress; do
+for unit in coef_ingress ht_distortion; do
   verilator --lint-only -Wall --top-module $unit "$rtl/$unit.sv" > "$build/lint_$unit.log" 2>&1
   result "lint $unit" $?
 done
@@ -99,10 +99,26 @@ for coders in 2 3 4; do
   fi
 done
 
+verilator --binary --timing --assert --timescale 1ns/100ps -j 2 --build-jobs 2 -Mdir "$build/tb_distortion" \
+  --top-module tb_distortion "$here/tb_distortion.sv" "$rtl/ht_distortion.sv" > "$build/tb_distortion.build.log" 2>&1
+status=$?
+result "build tb_distortion" $status
+if [ $status -eq 0 ]; then
+  for seed in $seeds; do
+    log=$build/tb_distortion_$seed.log
+    "$build/tb_distortion/Vtb_distortion" +verilator+seed+$seed > "$log" 2>&1
+    status=$?
+    grep -q "tb_distortion: PASS" "$log"
+    result "tb_distortion seed $seed" $((status | $?))
+  done
+fi
+
 # Each bench is also run once with a deliberately wrong expectation, which it
 # must report as a failure.
-for top in tb_datapath tb_egress; do
-  binary=$build/${top}_4/V$top
+for binary in "$build/tb_datapath_4/Vtb_datapath" "$build/tb_egress_4/Vtb_egress" \
+              "$build/tb_distortion/Vtb_distortion"; do
+  top=$(basename "$binary")
+  top=${top#V}
   log=$build/${top}_bad.log
   if [ -x "$binary" ]; then
     "$binary" +verilator+seed+1 +bad > "$log" 2>&1
