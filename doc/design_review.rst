@@ -250,8 +250,8 @@ The build at two coders, the release stages of the datapath reset and the earlie
      - Leaving test mode with a 0 shifted into a release stage resets its unit alone for a cycle or two.
      - low
      - ``rst_n`` must be applied for its minimum length after SCAN ends, as for the three domain synchronizers.
-     - not tested
-     - open
+     - bench run ``tap`` (SCAN with ``scan_en`` high on an idle block and over a BIST run, then the three resets at 200 ns and case ``short``); the project's reset check on the routed netlist of 014 (from an unknown state, which holds any value a shift leaves, the three resets at 200 ns leave every control output at its idle level). The RTL has no chains, so a 0 in a release stage is not shifted in at RTL.
+     - rule specified, run
 
 Review of the coders' clock gates
 ---------------------------------
@@ -290,14 +290,14 @@ The clock gates on the coders were reviewed by a reader given only the requireme
      - Each coder tree starts behind its gate, and the skew against the free branches may cost hold, port budgets or port skew.
      - medium
      - None in the design; the tree and repairs of the flow.
-     - sign-off ``slack`` and ``clocks`` on 013
-     - open: shift port skew 0.613 ns against 0.6
+     - sign-off ``slack`` and ``clocks`` on 013 and 014
+     - pass on 014: port skew 0.487 ns in shift, hold +0.090 ns (0.613 ns on 013, where four BIST stages sat 580 um from their branch's nearest buffer)
    * - E5
      - No test shows the gates closing and opening.
      - medium
-     - A bench monitor of the gated clocks was written and failed on bad inputs, but it reads internal signals, which the sign-off's design check forbids, so it was taken out.
-     - not tested
-     - open
+     - A monitor bound into the top and the BIST controller judges every ``clk`` edge at each gate against the enable its latch held, over the bench's runs ``bist``, ``tap`` and ``workload``; the bench itself stays at the ports. Run ``tap`` raises ``scan_en`` over held coders.
+     - ``tests/unit/gates`` (each coder gate holds exactly 2,571 edges a BIST hold; five mutations of the gates fail it)
+     - pass
    * - E6
      - The freeze statement and a flop count in the specification were out of date.
      - low

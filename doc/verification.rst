@@ -167,13 +167,18 @@ All twelve runs take about 8 s of wall time together on the RTL. With ``NUM_CODE
 
 The sign-off's mutants check draws 30 mutants of the whole design and 20 of its control logic. On the RTL of commit 3886d63 it caught 28 and 19, with mutant 4 proved equivalent. Run ``truncation`` now ends with eight one-code-block windows whose budgets are held back, which killed two mutants of the window announcements (103 and 106) that had survived. Three survived there, and each stays listed here as a weakness of the bench. On the RTL of commit 7eaa318, with the coders' clock gates, the check passed with survivors 28 and 105; mutant 26 did not survive that draw, and the bench has no check of it:
 
-* 26 (commit 3886d63), the BIST clock gate's test enable inverted. In functional operation the gate is then always open, and the BIST logic stands still while its start flag is low, so nothing changes at the ports. Only a scan shift through the netlist would see it, and the RTL has no chains.
+* 26 (commit 3886d63), the BIST clock gate's test enable inverted. In functional operation the gate is then always open, and the BIST logic stands still while its start flag is low, so nothing changes at the ports, and the bench cannot see it. The clock-gate monitor below fails on it.
 * 28, the last stage of the BIST start synchronizer without a reset. The controller's reset is the synchronized core reset, which stays low for at least two clock edges after ``rst_n`` rises, and those edges clear the stage while everything it drives is still in reset. It is equivalent in functional operation.
-* 105, the distortion unit's ``cleanup_ready`` of coder 0, lane 0, set at the wrong time. At plane 0 the result is taken four cycles early, at other planes up to one cycle late, and the values on all 114 plane-0 code-blocks of the bench are the same. A plane-0 code-block whose distortion sum still carries in its last four cycles would show it; the case generator does not make one yet.
+* 105, the distortion unit's ``cleanup_ready`` of coder 0, lane 0, set by the start. The results are then taken as soon as the refinement side is done, without waiting for the cleanup sums. In the whole block the refinement pass raises its done three cycles after the last quad at plane 0, and the results are then taken five cycles early but still after the sums have settled, so every value the bench compares is the same (2,902 results over the twelve runs, compared one by one on a scratch copy; only ``codeblock_cycles`` moves, 290 against 291). No case can show it at the ports. The unit bench ``tb_distortion`` (``tests/unit/datapath``) drives the unit alone, with the refinement done from long before to long after the last quad, and fails on it (355 errors on seed 1); it does not pin the unit's latency, and the thresholds of ``settled`` could be lowered by several cycles without failing it.
 
 The ``extremes`` run first failed on the RTL. Under ``strm_ready`` back-pressure the SigProp and MagRef sub-streams of lane 1 of one or two code-blocks lost or doubled a bit from some byte on. The refinement pass held the coefficient quads only six quads before the next line-pair overwrote the stripe in use, which is less than the latency of the hold itself. At two coders the existing ``backpressure`` run failed the same way. Both pass since the hold comes four quads after the pass's need.
 
 Every check was seen to fail once. Bad case files (a flipped stream byte, a wrong byte count, a flipped decision bit, a missing file), a wrong ``+fault_bank``, a run without a planted fault and a short watchdog each give ``BENCH FAIL``. So do RTL copies with one planted fault each: a wrong IDCODE, a wrong ``ITER_LIMIT`` reset value, a budget comparison with 300 bytes of slack (the budget sum check fires), ``tdo`` high outside the shift states, ``coef_ready`` high in reset, ``host_ack`` raised during the core reset, ``host_ack`` falling with ``host_req`` between clock edges, ``CTRL.ENABLE`` ignored, and ``coef_ready`` never rising after reset. A TAP that goes from Exit2-DR back to Pause-DR fails the Pause-DR scan, and a March C- with every element ascending fails ``bist_coupling`` while ``bist_fault`` still passes. Of the mutants of the sign-off, a read enable of pool bank B3 stuck on and a slope-table read select stuck on the Y buffer fail on the read-and-write check of the SRAM models, a core reset synchronizer that releases one cycle early fails the ready edge check, one bit of the leading-one chain of the distortion logarithm fails the threshold of an ``extremes`` window, and one bit of the U-VLC suffix fails the VLC bytes of the large-u code-block. The ready edge and BIST hold checks also failed against a top without the datapath's release stage (edge 3, 2,570 clocks).
 
-A monitor of the gated clocks (the coders' and the BIST controller's) was written for the bench and was seen to fail with a coder gate's enable tied to 1, with the gate left out, with it opening a clock late and with mutant 26. It read signals inside the block, which the sign-off's design check does not allow in the bench, so it is not part of the bench, and the gates' opening and closing is not tested. The same holds for a case of review finding D8 (a 0 left in a release stage when SCAN ends, then the three resets at their minimum lengths), which passed on the RTL of commit 7eaa318 but needed the same access.
+Clock gates
+-----------
+
+The bench stays at the block's ports, since the sign-off's design check does not allow a bench to reach inside the block, so the clock gates are checked by a monitor bound into the top and into the BIST controller (``tests/unit/gates``). It is built with the unchanged bench and judges every rising edge of ``clk`` at each gate against the enable its latch held while ``clk`` was low. ``run.sh`` runs ``bist``, ``tap`` and ``workload`` with it and checks the counts against the control specification: in ``bist`` each coder gate holds exactly 2,571 edges for each of the run's two BIST holds and the BIST gate passes edges only during the runs, in ``tap`` the gates open for the 40 cycles of ``scan_en`` with SCAN loaded, on an idle block and over coders held by a BIST run, and in ``workload`` the coder gates never close. ``run.sh --mutants`` applies five mutations to a copy of the RTL (the coders' enable tied to 1 or to ``not scan_en``, their test enable tied to 0, the BIST gate's test enable inverted as in mutant 26, and its enable tied to 1), and every one fails the monitor. Both run in CI; the check takes about 35 s and the mutants about 3 minutes.
+
+Run ``tap`` also covers review finding D8 at the ports: after SCAN with ``scan_en`` raised, the three resets at their minimum length are applied and case ``short`` codes correctly. The RTL has no chains, so a 0 shifted into a release stage is not reproduced there. On the netlist, the project's reset check starts from an unknown state, which holds any value a shift can leave, and the three resets at their minimum length leave every control output at its idle level.
 

@@ -32,3 +32,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 012d_slope_streets,eco,-0.020,-0.060,0.080,1680,0,5698263,uncommitted
 012e_constraints_after_wires,signoff,0.049,0.000,0.018,1680,0,5697947,52b8b8d
 013_coder_clock_gates,signoff,0.045,0.000,0.053,1262,0,5687536,adbb334
+014_scan_out_drivers,signoff,0.007,0.000,0.090,71,0,5682414,e0dc21a
