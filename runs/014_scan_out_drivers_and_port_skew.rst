@@ -85,8 +85,30 @@ Run in groups, each on its own (``--only``), the physical group with ``--record`
 * ``project,bench``: lock, bench and record passed; ``goals`` is open on the throughput goal
   only (7.18 samples per cycle at two coders).
 
+Excerpts of the group reports::
+
+    PASS  slack        84 of 84 items passed, 1338 s
+    PASS  lvs          11 of 11 items passed, 1964 s
+    FAIL  clocks       44 of 45 items passed, 2912 s
+            fail pending/port_skew/shift/slow_1p08V_125C/clk: nothing fails under the pending row ...: remove the row
+    figures: period_ns=6.4 setup_slack_ns=0.007451 hold_slack_ns=0.090102 timed_endpoints=3.6252e+05 ...
+    FAIL  structure    7 of 8 items passed, 92 s
+            fail pending/drivers: nothing fails under the pending row mopti_htbc:structure:drivers: remove the row
+    PASS  mutants      2 of 2 items passed, 581 s
+    PASS  routing      6 of 6 items passed, 1303 s
+    PASS  ir           2 of 2 items passed, 1194 s
+    figures: die_area_um2=8.3201e+06 core_area_um2=8.0699e+06 cell_area_um2=4.0868e+06 wire_length_um=1.3368e+07 power_mw=364.66
+
 The timing and function groups were run without ``--record``, and their figures were written into
-``runs/signoff.csv`` from their reports. DRC was started last, on its own.
+``runs/signoff.csv`` from their reports. DRC was started last, on its own, and passed in 2 h 33 min::
+
+    PASS  drc          3 of 3 items passed, 9173 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    ERROR record       0 of 1 items passed, 0 s
+            error run: the checks that ran gave no figure
+
+The ``record`` error comes from asking a DRC-only run to record figures, which it has none of.
 
 Own checks on 014
 -----------------
