@@ -41,6 +41,11 @@ package htbc_tb_pkg;
 
   int error_count = 0;
 
+  // Set from the first scan shift with SCAN loaded until the three resets that
+  // must follow have ended. The netlist's chains scramble every flop then, so the
+  // masters and SRAM models judge nothing the block drives.
+  bit test_phase = 0;
+
   // Set with the closing line; later reports in the same time step stay silent
   bit closed = 0;
 

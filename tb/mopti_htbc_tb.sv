@@ -718,8 +718,10 @@ module mopti_htbc_tb;
 
     drive_coefficients();
     drive_budget();
-    strm_ready = ready_pattern(strm_stall_left, strm_stall_permille, strm_stall_max, strm_ready_percent);
-    dec_ready = !dec_hold && ready_pattern(dec_stall_left, dec_stall_permille, dec_stall_max, dec_ready_percent);
+    strm_ready = ready_pattern(strm_stall_left, strm_stall_permille, strm_stall_max, strm_ready_percent)
+                 || test_phase;
+    dec_ready = (!dec_hold && ready_pattern(dec_stall_left, dec_stall_permille, dec_stall_max, dec_ready_percent))
+                || test_phase;
 
     #0.001;
 
@@ -732,6 +734,14 @@ module mopti_htbc_tb;
     s_strm_tag = strm_tag;
     s_strm_last = strm_last;
     s_dec_data = dec_data;
+
+    // Transfers in the test phase carry nothing
+    if (test_phase) begin
+      s_coef_fire = 0;
+      s_bud_fire = 0;
+      s_strm_fire = 0;
+      s_dec_fire = 0;
+    end
 
     // No port takes or offers a transfer while the core is in reset
     if (judge && !rst_n) begin
@@ -833,6 +843,53 @@ module mopti_htbc_tb;
     if (bud_ready_last === 1'b0 && bud_ready === 1'b1) bud_ready_low = cycle - bud_ready_fall;
     coef_ready_last = coef_ready;
     bud_ready_last = bud_ready;
+  end
+
+  // Test phase
+  // Scan shift in the netlist scrambles every flop, so from the first rise of
+  // scan_en with SCAN loaded nothing the block drives is judged until all three
+  // resets have been applied and released. The block is then judged as after
+  // the power-on reset.
+  task automatic begin_test_phase();
+    test_phase = 1;
+    judge = 0;
+    drop_traffic();
+    note("test phase: scan shift with SCAN loaded");
+  endtask
+
+  task automatic end_test_phase();
+    drop_traffic();
+    windows_done_total = 0;
+    last_threshold = 12'd2048;
+    windows_since_reset = 0;
+    decided_since_reset = 0;
+    reset_quiet_reported = 0;
+    ready_watch = 0;
+    judge = 1;
+    test_phase = 0;
+    note("test phase ended by the three resets");
+  endtask
+
+  always @(posedge scan_en) begin
+    if (!test_phase && tap.instruction == IR_SCAN) begin
+      begin_test_phase();
+      fork
+        begin
+          @(negedge rst_n);
+          wait (rst_n === 1'b1);
+        end
+        begin
+          @(negedge host_rst_n);
+          wait (host_rst_n === 1'b1);
+        end
+        begin
+          @(negedge trst_n);
+          wait (trst_n === 1'b1);
+        end
+      join
+      wait (rst_n === 1'b1 && host_rst_n === 1'b1 && trst_n === 1'b1);
+      end_test_phase();
+    end
   end
 
   // Helpers for the runs
@@ -1299,7 +1356,8 @@ module mopti_htbc_tb;
   endtask
 
   // scan_en only opens the clock gates in the RTL, since the chains exist
-  // only in the netlist. It changes on a falling clk edge, like the data inputs.
+  // only in the netlist. It changes on a falling clk edge, like the data inputs,
+  // and with SCAN loaded it starts the test phase.
   localparam int SCAN_ENABLE_CYCLES = 40;
 
   task automatic scan_enable_pulse(input int cycles);

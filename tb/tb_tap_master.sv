@@ -35,6 +35,10 @@ module tb_tap_master
   // Set once trst_n has acted, so a random start state is never judged
   bit   checking = 0;
 
+  // Instruction as the IR must hold it, from the bits shifted in
+  logic [3:0] instruction = IR_IDCODE;
+  logic [3:0] ir_shifted = IR_IDCODE;
+
   // Time of the last Update-IR (falling edge) and of the last Capture-DR (rising edge)
   realtime update_ir_time = 0;
   realtime capture_dr_time = 0;
@@ -67,12 +71,22 @@ module tb_tap_master
     if (!trst_n) begin
       state <= TEST_LOGIC_RESET;
       checking <= 1;
+      instruction <= IR_IDCODE;
     end else begin
-      if (checking && state != SHIFT_DR && state != SHIFT_IR && tdo !== 1'b0) begin
+      if (checking && !test_phase && state != SHIFT_DR && state != SHIFT_IR && tdo !== 1'b0) begin
         report_error($sformatf("tdo is %b outside Shift-IR and Shift-DR (state %s)", tdo, state.name()));
       end
       if (state == CAPTURE_DR) begin
         capture_dr_time <= $realtime;
+      end
+      if (state == TEST_LOGIC_RESET) begin
+        instruction <= IR_IDCODE;
+      end
+      if (state == CAPTURE_IR) begin
+        ir_shifted <= IR_IDCODE;
+      end
+      if (state == SHIFT_IR) begin
+        ir_shifted <= {tdi, ir_shifted[3:1]};
       end
       state <= next_state(state, tms);
     end
@@ -83,12 +97,13 @@ module tb_tap_master
     if (trst_n && state == UPDATE_IR) begin
       update_ir_time <= $realtime;
       update_ir_count <= update_ir_count + 1;
+      instruction <= ir_shifted;
     end
   end
 
   // trst_n low holds tdo low
   always @(posedge tck) begin
-    if (checking && !trst_n && tdo !== 1'b0) begin
+    if (checking && !test_phase && !trst_n && tdo !== 1'b0) begin
       report_error("tdo is not low while trst_n is low");
     end
   end
