@@ -110,6 +110,22 @@ The timing and function groups were run without ``--record``, and their figures 
 
 The ``record`` error comes from asking a DRC-only run to record figures, which it has none of.
 
+Gate simulation and the bench of run tap
+----------------------------------------
+
+The function group was run again with the bench of commit 088c375, whose run ``tap`` raises
+``scan_en`` with SCAN loaded. ``gatesim`` failed that run on the routed netlist from every start::
+
+    FAIL  gatesim      23 of 24 items passed, 722 s
+            fail final/test=tap,...: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ...
+            u_coef_pool.g_bank[7].u_sram.u_macro.core: read and write in the same cycle at address 253
+
+On a netlist ``scan_en`` shifts the chains, so the block's outputs and SRAM accesses mean nothing
+until the resets that follow SCAN. The bench now holds a test phase over that span (commit
+a156eff), and ``gatesim`` then passed all 24 items on the netlists of 014. With that bench, design, bench,
+coverage and mutants passed again (survivors 28 and 105; the unit bench of the distortion unit
+fails on 105).
+
 Own checks on 014
 -----------------
 
