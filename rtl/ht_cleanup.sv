@@ -141,7 +141,9 @@ module ht_cleanup (
   logic        s3_valid;
   logic [7:0]  s3_index;
   logic [15:0] s3_value [4];
-  logic [15:1] s3_therm [4];
+  // s3_therm[n][i] is thermometer level i + 1 (E > i + 1); the array counts from 0 so that
+  // every reader of the RTL names its bits as synthesis does
+  logic [14:0] s3_therm [4];
   logic [3:0]  s3_rho;
   logic [14:0] less [4];
   logic [14:0] smear [4];
