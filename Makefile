@@ -20,7 +20,7 @@ LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 export FLOW_DIR NETLIST FLOW_SDC THREADS
 
 .PHONY: help synth floorplan pdn place cts grt route eco final gds timing image check signoff-early signoff \
-    handoff equiv equiv-final scan-sim xcheck hold-area ir-drop own-checks clean-flow FORCE
+    handoff eco-modes equiv equiv-final scan-sim xcheck hold-area ir-drop own-checks clean-flow FORCE
 .SUFFIXES:
 
 help:
@@ -34,6 +34,7 @@ help:
 	@echo "make grt        SRAM antenna diodes, global route and repair ($(FLOW_DIR)/5_grt.odb)"
 	@echo "make route      fill and detailed routing ($(FLOW_DIR)/6_route.odb)"
 	@echo "make eco        timing repair on the routed, extracted database ($(FLOW_DIR)/6_eco.odb)"
+	@echo "make eco-modes  repairs for the modes' constraints and design-rule margins ($(FLOW_DIR)/6_eco_modes.odb)"
 	@echo "make final      final netlist and database ($(FLOW_DIR)/7_final.odb, .def, .v)"
 	@echo "make gds        GDS merged with the kit's cells ($(FLOW_DIR)/7_final.gds)"
 	@echo "make handoff    GDS, LEF, netlist, SPEF, SDC and Liberty for integration ($(HANDOFF_DIR))"
@@ -117,8 +118,12 @@ eco: $(FLOW_DIR)/6_eco.odb
 $(FLOW_DIR)/6_eco.odb: $(call stamps,$(FLOW_DIR)/6_route.odb flow/eco.tcl flow/clock_eco.tcl $(STAGE_INPUTS))
 	$(call pnr_run,flow/eco.tcl,$(FLOW_DIR)/6_eco.log)
 
+eco-modes: $(FLOW_DIR)/6_eco_modes.odb
+$(FLOW_DIR)/6_eco_modes.odb: $(call stamps,$(FLOW_DIR)/6_eco.odb flow/eco_modes.tcl constraints/shift.sdc constraints/test_pins.sdc $(STAGE_INPUTS))
+	$(call pnr_run,flow/eco_modes.tcl,$(FLOW_DIR)/6_eco_modes.log)
+
 final: $(FLOW_DIR)/7_final.odb
-$(FLOW_DIR)/7_final.odb: $(call stamps,$(FLOW_DIR)/6_eco.odb flow/final.tcl $(STAGE_INPUTS))
+$(FLOW_DIR)/7_final.odb: $(call stamps,$(FLOW_DIR)/6_eco_modes.odb flow/final.tcl $(STAGE_INPUTS))
 	$(call pnr_run,flow/final.tcl,$(FLOW_DIR)/7_final.log)
 
 # The GDS merge reads the DEF with absolute LEF paths and takes every cell from the kit's GDS
