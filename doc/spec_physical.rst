@@ -302,7 +302,10 @@ report, a review or a failing test. One has followed for review finding D4 (comm
 synchronized BIST start request holds the datapath too. A second (commit 7eaa318) stops the
 coders' clocks during a BIST run, for the BIST drop of the project's check (run 013), and adds two
 clock gates of 30.8 um2 each. It took the cell area to 3,761,532 um2,
-which derives a die one site narrower, and the floorplan keeps the frozen outline below. The
+which derives a die one site narrower, and the floorplan keeps the frozen outline below. A third
+(commit b1c723f) counts the cleanup pass's ``s3_therm`` array from bit 0 rather than 1, with no
+change of logic or area, because the sign-off's ``rtl`` check named the array's bits from 0 and
+paired 344 registers with the wrong RTL bits (run 015). The
 outline that follows from the frozen RTL, for the limits:
 
 =============================================  ================================================

@@ -134,4 +134,4 @@ The static drop limit is 2% at 1.25 times the highest of three loads (full-rate 
 RTL freeze
 ----------
 
-The RTL is frozen at commit c525f51, with ``NUM_CODERS`` = 2. Later RTL changes need a reason from a report, a review or a failing test. Two changes have followed: the BIST hold of review finding D4 (commit 3886d63), and the coders' clock gates (commit 7eaa318), for the BIST load's static drop, which the project's drop check had measured at 2.40% against 2% (run 013). The physical specification (section RTL freeze) gives the standard-cell area, the die and the five supply taps that follow from it.
+The RTL is frozen at commit c525f51, with ``NUM_CODERS`` = 2. Later RTL changes need a reason from a report, a review or a failing test. Three changes have followed: the BIST hold of review finding D4 (commit 3886d63); the coders' clock gates (commit 7eaa318), for the BIST load's static drop, which the project's drop check had measured at 2.40% against 2% (run 013); and the cleanup pass's ``s3_therm`` array counted from bit 0 (commit b1c723f), a renaming with no change of logic, for the sign-off's ``rtl`` check, which had paired 344 registers with the wrong RTL bits (run 015). The physical specification (section RTL freeze) gives the standard-cell area, the die and the five supply taps that follow from it.

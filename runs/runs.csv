@@ -33,3 +33,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 012e_constraints_after_wires,signoff,0.049,0.000,0.018,1680,0,5697947,52b8b8d
 013_coder_clock_gates,signoff,0.045,0.000,0.053,1262,0,5687536,adbb334
 014_scan_out_drivers,signoff,0.007,0.000,0.090,71,0,5682414,e0dc21a
+015_register_pairing,signoff,-0.051,-0.051,0.072,399,0,5706580,b1c723f
+016_mode_eco,signoff,0.091,0.000,0.072,399,0,5706616,860dd91
