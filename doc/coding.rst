@@ -270,6 +270,8 @@ D0 is the cleanup sum, D1 = D0 plus the SigProp sum and D2 = D1 plus the MagRef 
 
 In hardware the cleanup sum is kept as the sum of S(m) and a count N of significant samples, so D0 = sum - (21 N << 2p). Every sample that SigProp makes significant has e = p-1, so its (16 + f)^2 - 21 is summed unshifted and shifted by 2(p-1) once at the end. The MagRef term is 63 N << 2(p-1). Every wide sum is built from 12-bit segments whose carries move up one segment per cycle.
 
+The unit's results are taken one cycle after both sums are exact. Count the cycle in which the cleanup pass presents its 256th quad with ``quad_valid`` as cycle Q, and the cycle in which ``refine_done`` is high as cycle R. ``distortion_valid`` rises exactly in cycle max(Q + 22, R + 14), with the three distortions valid from that cycle, and both stay until the next ``start``.
+
 Refinement and packer hardware
 ------------------------------
 

@@ -4,6 +4,8 @@ module tb_distortion;
   localparam int QUADS = 256;
   localparam int SAMPLES = 4 * QUADS;
   localparam int TIMEOUT = 64;
+  localparam int CLEANUP_LATENCY = 22;
+  localparam int REFINE_LATENCY = 14;
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -131,6 +133,19 @@ module tb_distortion;
   int          latency_high = 0;
   longint      mask48 = (longint'(1) << 48) - 1;
 
+  // results of the last block, held until the next start
+  logic        holding = 1'b0;
+  logic [47:0] held [3];
+  string       held_name;
+
+  function automatic void check_held();
+    if (holding && (!distortion_valid
+                    || {distortion_cleanup, distortion_sigprop, distortion_magref} != {held[0], held[1], held[2]})) begin
+      fail($sformatf("%s: results or distortion_valid changed after the block and before the next start", held_name));
+      holding = 1'b0;
+    end
+  endfunction
+
   task automatic run_block(string name);
     int          quad_cycle [QUADS];
     int          next_quad;
@@ -141,6 +156,7 @@ module tb_distortion;
     int          new_budget;
     int          rises;
     int          valid_cycle;
+    int          due_cycle;
     longint      cleanup_energy;
     longint      sigprop_energy;
     logic [47:0] expected [3];
@@ -158,6 +174,8 @@ module tb_distortion;
     end
     last_quad = quad_cycle[QUADS - 1];
     refine_cycle = (last_quad + refine_offset < 1) ? 1 : last_quad + refine_offset;
+    due_cycle = (last_quad + CLEANUP_LATENCY > refine_cycle + REFINE_LATENCY) ? last_quad + CLEANUP_LATENCY
+                                                                              : refine_cycle + REFINE_LATENCY;
     if (refine_cycle <= last_quad - 2) begin
       early_blocks++;
     end
@@ -179,6 +197,8 @@ module tb_distortion;
 
     // start
     @(negedge clk);
+    check_held();
+    holding = 1'b0;
     start = 1'b1;
     plane = 4'(block_plane);
     quad_valid = 1'b0;
@@ -210,7 +230,13 @@ module tb_distortion;
       // outputs of the last edge
       if (distortion_valid && !valid_before) begin
         rises++;
-        valid_cycle = cycle;
+        if (valid_cycle < 0) begin
+          valid_cycle = cycle;
+        end
+        if (cycle != due_cycle) begin
+          fail($sformatf("%s plane %0d, last quad in cycle %0d, refine_done in cycle %0d: distortion_valid rose in cycle %0d, expected cycle %0d",
+                         name, block_plane, last_quad, refine_cycle, cycle, due_cycle));
+        end
         taken[0] = distortion_cleanup;
         taken[1] = distortion_sigprop;
         taken[2] = distortion_magref;
@@ -279,7 +305,14 @@ module tb_distortion;
       latency_high = (latency > latency_high) ? latency : latency_high;
     end
     blocks++;
-    repeat ($urandom_range(2, 0)) @(negedge clk);
+
+    holding = valid_before;
+    held = taken;
+    held_name = name;
+    repeat ($urandom_range(2, 0)) begin
+      @(negedge clk);
+      check_held();
+    end
   endtask
 
   // Offsets of refine_done from the last quad. The plane-0 refinement ends
