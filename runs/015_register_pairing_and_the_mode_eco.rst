@@ -123,5 +123,12 @@ drops at 1.25 times the load: BIST 1.64% (VDD, fast), scan shift 1.39% (VDD, fas
 DRC on 016
 ----------
 
-DRC was started alone once every other group had ended; it had not ended when this record was
-first committed.
+DRC was started alone once every other group had ended, and passed in 2 h 28 min::
+
+    PASS  drc          3 of 3 items passed, 8905 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Every sign-off check has now run on layout 016, and the only item that fails is the throughput
+goal in ``signoff/pending``. The checks ran in groups, not as one whole run, so no single verdict
+line covers them all.
