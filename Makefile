@@ -3,7 +3,7 @@
 include tools/tools.mk
 
 # Two coders, the smallest count that the specification accepts: at four the block synthesizes
-# to about 372,000 cells, more than the sign-off fits on one machine (runs/009_two_coders.rst).
+# to about 372,000 cells, more than the sign-off fits on one machine (runs/009_two_coders_to_gds.rst).
 NUM_CODERS ?= 2
 BUILD = build
 SYNTH_DIR = $(BUILD)/synth

@@ -35,3 +35,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 014_scan_out_drivers,signoff,0.007,0.000,0.090,71,0,5682414,e0dc21a
 015_register_pairing,signoff,-0.051,-0.051,0.072,399,0,5706580,b1c723f
 016_mode_eco,signoff,0.091,0.000,0.072,399,0,5706616,860dd91
+017_four_coders_at_freeze,synth,-,-,-,-,-,7693870,uncommitted
