@@ -353,6 +353,8 @@ module mopti_htbc_tb;
   // Reset watch
   bit          reset_quiet_reported = 0;
   bit          ready_watch = 0;
+  bit          ready_watch_in_phase = 0;
+  bit          ready_watch_late = 0;
   int          ready_watch_cycles = 0;
   bit          coef_ready_seen = 0;
   bit          bud_ready_seen = 0;
@@ -761,9 +763,13 @@ module mopti_htbc_tb;
       decided_since_reset = 0;
     end
 
-    // coef_ready and bud_ready rise within 8 core clocks of the reset's release
-    if (judge && rst_n && !rst_n_sampled) begin
+    // coef_ready and bud_ready rise within 8 core clocks of the reset's release.
+    // A release in the test phase is watched although judging is off, and a
+    // late ready there is held until the test phase ends.
+    if (rst_n && !rst_n_sampled && (judge || test_phase)) begin
       ready_watch = !start_pending_at_release;
+      ready_watch_in_phase = test_phase;
+      ready_watch_late = 0;
       ready_watch_cycles = 0;
       coef_ready_seen = 0;
       bud_ready_seen = 0;
@@ -777,13 +783,22 @@ module mopti_htbc_tb;
       if (coef_ready_seen && bud_ready_seen) begin
         ready_watch = 0;
       end else if (ready_watch_cycles >= READY_AFTER_RESET) begin
-        report_error($sformatf("%s still low %0d core clocks after rst_n rose",
-                               coef_ready_seen ? string'("bud_ready") : string'("coef_ready"), ready_watch_cycles));
+        if (ready_watch_in_phase && !judge) begin
+          ready_watch_late = 1;
+        end else begin
+          report_error(ready_watch_message());
+        end
         ready_watch = 0;
       end
     end
     rst_n_sampled = rst_n;
   endtask
+
+  function automatic string ready_watch_message();
+    return $sformatf("%s still low %0d core clocks after rst_n rose%s",
+                     coef_ready_seen ? string'("bud_ready") : string'("coef_ready"), ready_watch_cycles,
+                     ready_watch_in_phase ? string'(" at the end of the test phase") : string'(""));
+  endfunction
 
   always @(negedge clk) begin
     core_step();
@@ -849,7 +864,8 @@ module mopti_htbc_tb;
   // Scan shift in the netlist scrambles every flop, so from the first rise of
   // scan_en with SCAN loaded nothing the block drives is judged until all three
   // resets have been applied and released. The block is then judged as after
-  // the power-on reset.
+  // the power-on reset, and the last rst_n release of the test phase must have
+  // raised the readies within 8 core clocks, as any other release.
   task automatic begin_test_phase();
     test_phase = 1;
     judge = 0;
@@ -864,7 +880,13 @@ module mopti_htbc_tb;
     windows_since_reset = 0;
     decided_since_reset = 0;
     reset_quiet_reported = 0;
-    ready_watch = 0;
+    if (!ready_watch_in_phase) begin
+      ready_watch = 0;
+    end
+    if (ready_watch_late) begin
+      report_error(ready_watch_message());
+      ready_watch_late = 0;
+    end
     judge = 1;
     test_phase = 0;
     note("test phase ended by the three resets");
