@@ -180,7 +180,7 @@ Clock gates
 
 The bench stays at the block's ports, since the sign-off's design check does not allow a bench to reach inside the block, so the clock gates are checked by a monitor bound into the top and into the BIST controller (``tests/unit/gates``). It is built with the unchanged bench and judges every rising edge of ``clk`` at each gate against the enable its latch held while ``clk`` was low. ``run.sh`` runs ``bist``, ``tap`` and ``workload`` with it and checks the counts against the control specification: in ``bist`` each coder gate holds exactly 2,571 edges for each of the run's two BIST holds and the BIST gate passes edges only during the runs, in ``tap`` the gates open for the 40 cycles of ``scan_en`` with SCAN loaded, on an idle block and over coders held by a BIST run, and in ``workload`` the coder gates never close. ``run.sh --mutants`` applies five mutations to a copy of the RTL (the coders' enable tied to 1 or to ``not scan_en``, their test enable tied to 0, the BIST gate's test enable inverted as in mutant 26, and its enable tied to 1), and every one fails the monitor. Both run in CI; the check takes about 35 s and the mutants about 3 minutes.
 
-On a netlist, ``scan_en`` shifts every flop, so from the first rise of ``scan_en`` with SCAN loaded until ``rst_n``, ``host_rst_n`` and ``trst_n`` have each been pulsed and released, the bench runs a test phase. The TAP master tracks the instruction it has loaded, the output readies stay high, transfers are ignored and the port, host, ``tdo`` and SRAM-model checks are suspended. The scoreboards then restart as after power-on, and case ``short`` is judged in full. The check that the readies rise within 8 clocks also covers the last ``rst_n`` release of a test phase, whichever of the three resets is released last. Its count starts at that release while judging is still off, and a late ready is reported when the test phase ends, or at the eighth clock if judging has resumed by then. The exact ready-edge check does apply there. With a copy of the RTL in which ``bud_ready`` reaches the port 12 clocks after each ``rst_n`` release once ``scan_en`` has been high, run ``tap`` reports "bud_ready still low 8 core clocks after rst_n rose at the end of the test phase" at both of its test-phase ends.
+On a netlist, ``scan_en`` shifts every flop, so from the first rise of ``scan_en`` with SCAN loaded until ``rst_n``, ``host_rst_n`` and ``trst_n`` have each been pulsed and released, the bench runs a test phase. The TAP master tracks the instruction it has loaded, the output readies stay high, transfers are ignored and the port, host, ``tdo`` and SRAM-model checks are suspended. The scoreboards then restart as after power-on, and case ``short`` is judged in full. The check that the readies rise within 8 clocks also covers the last ``rst_n`` release of a test phase, whichever of the three resets is released last. Its count starts at that release while judging is still off, and a late ready is reported when the test phase ends, or at the eighth clock if judging has resumed by then. The exact ready-edge check judges that release as well. When judging is still off at the end of its edge count, a wrong edge is held and reported when the test phase ends, and it is dropped if ``rst_n`` falls again before then, because an earlier release can come while ``scan_en`` still scrambles the flops. With a copy of the RTL in which ``bud_ready`` reaches the port 12 clocks after each ``rst_n`` release once ``scan_en`` has been high, run ``tap`` reports "bud_ready still low 8 core clocks after rst_n rose at the end of the test phase" at both of its test-phase ends. With ``bud_ready`` on edge 6 instead, which is within 8 clocks, and a copy of the bench that releases ``trst_n`` about 100 clocks after ``rst_n``, run ``tap`` reports "expected edge 5 (judged at the end of the test phase)" at both test-phase ends.
 
 Run ``tap`` also covers review finding D8 at the ports: after SCAN with ``scan_en`` raised, the three resets at their minimum length are applied and case ``short`` codes correctly. The RTL has no chains, so a 0 shifted into a release stage is not reproduced there. On the netlist, the project's reset check starts from an unknown state, which holds any value a shift can leave, and the three resets at their minimum length leave every control output at its idle level.
 

@@ -820,13 +820,26 @@ module mopti_htbc_tb;
   // the core reset's two have released them, and the run's hold follows
   localparam int READY_EDGE_AFTER_PENDING_START = 2 + 2 + BIST_HOLD_CYCLES;
 
+  // Wrong ready edges of a release in the test phase, seen while judging was
+  // still off, are reported when the phase ends. A fall of rst_n drops them,
+  // because only the last release of the phase counts: earlier ones can come
+  // while scan_en still scrambles the flops.
+  string ready_edge_late = "";
+
+  always @(negedge rst_n) begin
+    ready_edge_late = "";
+  end
+
   always @(posedge rst_n) begin
-    int coef_edge;
-    int bud_edge;
-    int expected_edge;
-    int last_edge;
+    int    coef_edge;
+    int    bud_edge;
+    int    expected_edge;
+    int    last_edge;
+    bit    in_phase;
+    string message;
     coef_edge = 0;
     bud_edge = 0;
+    in_phase = test_phase;
     expected_edge = start_pending_at_release ? READY_EDGE_AFTER_PENDING_START : READY_EDGE_AFTER_RESET;
     last_edge = expected_edge + READY_AFTER_RESET - READY_EDGE_AFTER_RESET;
     for (int edge_number = 1; edge_number <= last_edge && rst_n; edge_number++) begin
@@ -835,10 +848,15 @@ module mopti_htbc_tb;
       if (coef_edge == 0 && coef_ready === 1'b1) coef_edge = edge_number;
       if (bud_edge == 0 && bud_ready === 1'b1) bud_edge = edge_number;
     end
-    if (judge && rst_n && (coef_edge != expected_edge || bud_edge != expected_edge)) begin
-      report_error($sformatf("after rst_n rose%s, coef_ready rose on clk edge %0d and bud_ready on edge %0d, expected edge %0d",
-                             start_pending_at_release ? string'(" with a BIST start pending") : string'(""),
-                             coef_edge, bud_edge, expected_edge));
+    if (rst_n && (coef_edge != expected_edge || bud_edge != expected_edge)) begin
+      message = $sformatf("after rst_n rose%s, coef_ready rose on clk edge %0d and bud_ready on edge %0d, expected edge %0d",
+                          start_pending_at_release ? string'(" with a BIST start pending") : string'(""),
+                          coef_edge, bud_edge, expected_edge);
+      if (judge) begin
+        report_error(message);
+      end else if (in_phase) begin
+        ready_edge_late = {message, " (judged at the end of the test phase)"};
+      end
     end
   end
 
@@ -865,7 +883,8 @@ module mopti_htbc_tb;
   // scan_en with SCAN loaded nothing the block drives is judged until all three
   // resets have been applied and released. The block is then judged as after
   // the power-on reset, and the last rst_n release of the test phase must have
-  // raised the readies within 8 core clocks, as any other release.
+  // raised the readies within 8 core clocks and on the exact edge, as any other
+  // release.
   task automatic begin_test_phase();
     test_phase = 1;
     judge = 0;
@@ -886,6 +905,10 @@ module mopti_htbc_tb;
     if (ready_watch_late) begin
       report_error(ready_watch_message());
       ready_watch_late = 0;
+    end
+    if (ready_edge_late != "") begin
+      report_error(ready_edge_late);
+      ready_edge_late = "";
     end
     judge = 1;
     test_phase = 0;
