@@ -144,7 +144,7 @@ Where the interface specification leaves room, the testbench takes these reading
 Results
 -------
 
-Results of the last full run with ``tb/run.sh`` on the RTL of commit 3886d63 (two coders), with this bench.
+Results of the last full run with ``tb/run.sh`` at commit 671a83b (two coders, the RTL of commit b1c723f), with this bench. The figures are the same as on the RTL of commit 3886d63.
 
 ===================  ======  ============================================================
 Run                  Result  Figures and notes

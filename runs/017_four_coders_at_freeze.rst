@@ -31,3 +31,23 @@ The size is not the only bar. On the two-coder die of 8.3 mm2 the DRC and LVS de
 37 GB of the machine's 48 GB (run 011), and four coders at 62% starting utilization need about
 13.8 mm2 (4,696 x 2,935 um in run 008). We did not lay out or sign off this netlist, and the
 throughput goal stays open at the two-coder figure of 7.18 samples per cycle.
+
+Bench groups again
+------------------
+
+In the same session the bench's ready checks came to judge the ``rst_n`` release that ends a scan
+test phase (commits 3d79988 and 671a83b). The RTL is unchanged, so we ran the groups that read the
+bench again on layout 016 at commit 671a83b, function and logic in one run and project and bench in
+another. Every check passed but the throughput goal, which stays open, and the figures did not move.
+
+::
+
+    PASS  bench        17 of 17 items passed, 38 s
+    PASS  coverage     3 of 3 items passed, 53 s
+    PASS  mutants      2 of 2 items passed, 499 s
+            note: survivor 28 (all): rtl/sync_2ff.sv:12: u_mbist.u_start_sync.sync_q is never reset
+            note: survivor 105 (control): rtl/ht_distortion.sv:255: ...
+    PASS  rtl          6 of 6 items passed, 519 s
+    PASS  gatesim      24 of 24 items passed, 585 s
+    OPEN  goals        3 of 4 items passed, 0 s
+    figures: bench_samples_per_cycle=7.18 bench_codeblock_cycles=291 bench_truncation_cycles=3501 bench_bist_cycles=2596
