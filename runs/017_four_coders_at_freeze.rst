@@ -35,10 +35,11 @@ throughput goal stays open at the two-coder figure of 7.18 samples per cycle.
 Bench groups again
 ------------------
 
-In the same session the bench's ready checks came to judge the ``rst_n`` release that ends a scan
-test phase (commits 3d79988 and 671a83b). The RTL is unchanged, so we ran the groups that read the
-bench again on layout 016 at commit 671a83b, function and logic in one run and project and bench in
-another. Every check passed but the throughput goal, which stays open, and the figures did not move.
+Two later changes make the bench's ready checks judge the ``rst_n`` release that ends a scan test
+phase (commits 3d79988 and 671a83b). The RTL is unchanged, so we ran the groups that read the bench
+again on layout 016 at commit 671a83b, function and logic in one run and project and bench in
+another. Every check with something to judge passed but the throughput goal, which stays open, and
+the figures did not move.
 
 ::
 
