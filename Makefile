@@ -177,7 +177,8 @@ own-checks: $(FLOW_DIR)/7_final.gds
 
 # The whole sign-off on the final layout, from whatever stages are out of date. In one run its
 # own process grew to 21 GB beside the DRC, LVS and timing sessions and was stopped by the
-# out-of-memory handler on a 48 GB machine, so the checks run in groups, one group at a time.
+# out-of-memory handler on a 48 GB machine, and at six cores (-j 6) it again ran out of memory
+# (runs/018_whole_signoff_at_six_cores.rst), so the checks run in groups, one group at a time.
 # SIGNOFF_GROUPS = whole runs them in one piece where memory allows.
 SIGNOFF_GROUPS ?= function,logic drc,lvs placement,macros,grid,routing,antenna,power,ir timing project,bench
 signoff: $(FLOW_DIR)/7_final.gds

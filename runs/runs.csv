@@ -36,3 +36,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 015_register_pairing,signoff,-0.051,-0.051,0.072,399,0,5706580,b1c723f
 016_mode_eco,signoff,0.091,0.000,0.072,399,0,5706616,860dd91
 017_four_coders_at_freeze,synth,-,-,-,-,-,7693870,uncommitted
+018_whole_signoff_six_cores,signoff,-,-,-,-,-,-,748827b
