@@ -18,3 +18,7 @@ EQUIV_VERSION = eqcheck --version
 equiv_run = NUM_CODERS=$(NUM_CODERS) EQUIV_THREADS=4 bash tools/equiv.sh $(1)
 scan_shift_run = THREADS=4 bash tools/scan_shift.sh $(1) $(2) $(3)
 xcheck_run = bash tools/xcheck.sh $(1) $(2)
+
+# one coder synthesized alone with its sub-units' borders kept, and its cells by sub-unit
+coder_units_run = THREADS=$(THREADS) SYNTH_SDC=tools/coder_units.sdc gatesyn tools/synth_coder_units.tcl $(1) $(2)
+coder_units_table = python3 tools/coder_units.py $(1)/cells_by_module.txt
