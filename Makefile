@@ -20,7 +20,7 @@ LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 export FLOW_DIR NETLIST FLOW_SDC THREADS
 
 .PHONY: help synth floorplan pdn place cts grt route eco final gds timing image check signoff-early signoff \
-    handoff eco-modes equiv equiv-final scan-sim xcheck hold-area ir-drop own-checks clean-flow FORCE
+    handoff eco-modes equiv equiv-final scan-sim xcheck hold-area ir-drop own-checks coder-units clean-flow FORCE
 .SUFFIXES:
 
 help:
@@ -38,6 +38,7 @@ help:
 	@echo "make final      final netlist and database ($(FLOW_DIR)/7_final.odb, .def, .v)"
 	@echo "make gds        GDS merged with the kit's cells ($(FLOW_DIR)/7_final.gds)"
 	@echo "make handoff    GDS, LEF, netlist, SPEF, SDC and Liberty for integration ($(HANDOFF_DIR))"
+	@echo "make coder-units one coder synthesized alone, its cells by sub-unit ($(CODER_UNITS_DIR)/units.txt)"
 	@echo "make check      the floorplan and scan checks on the placed layout"
 	@echo "make own-checks equivalence, scan shift, reset X check, hold area and IR drop on the final layout"
 	@echo "make signoff    every sign-off check of the final layout, group by group, then the own checks"
@@ -48,6 +49,18 @@ $(STAMPS)/%.md5: % FORCE
 	@mkdir -p $(dir $@)
 	@md5sum $* 2>/dev/null | cmp -s - $@ || md5sum $* > $@
 stamps = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
+
+# One coder synthesized alone with its sub-units' borders kept, and a table of its cells by
+# sub-unit. It sizes the coder for work on its count; the flow does not use its netlist.
+CODER_UNITS_DIR = $(BUILD)/coder_units
+CODER_RTL = $(filter $(addprefix rtl/,cg_gate.sv sync_fifo.sv ht_vlc_table.sv ht_uvlc_code.sv ht_uvlc.sv \
+    ht_mel_encoder.sv ht_cleanup.sv ht_refine.sv ht_distortion.sv ht_lane.sv byte_stuffer.sv \
+    byte_packer.sv ht_coder.sv),$(RTL))
+coder-units: $(CODER_UNITS_DIR)/units.txt
+$(CODER_UNITS_DIR)/units.txt: $(call stamps,$(CODER_RTL) tools/synth_coder_units.tcl tools/coder_units.sdc tools/coder_units.py)
+	@mkdir -p $(CODER_UNITS_DIR)
+	$(call coder_units_run,$(CODER_UNITS_DIR),$(CODER_RTL)) > $(CODER_UNITS_DIR)/synth.log 2>&1
+	$(call coder_units_table,$(CODER_UNITS_DIR)) > $@.tmp && mv $@.tmp $@
 
 # the synthesis parameters as a file, rewritten only when they change
 $(SYNTH_DIR)/parameters: FORCE

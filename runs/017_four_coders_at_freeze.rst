@@ -32,6 +32,34 @@ The size is not the only bar. On the two-coder die of 8.3 mm2 the DRC and LVS de
 13.8 mm2 (4,696 x 2,935 um in run 008). We did not lay out or sign off this netlist, and the
 throughput goal stays open at the two-coder figure of 7.18 samples per cycle.
 
+The coder by sub-unit
+---------------------
+
+``make coder-units`` synthesizes one coder of the same RTL (unchanged since commit a1d1c1c) alone,
+with the same libraries, rules and register policy as the flow's synthesis but with the borders of
+its sub-units kept, and counts its cells by sub-unit. The coder alone comes to 88,929 cells and
+16,044 flops, against 87,531 inside the block, where synthesis crosses the sub-units' borders::
+
+    unit                   instances    cells   flops own cells  share
+    ht_coder                       1    88929   16044      1579 100.0%
+      byte_packer                  2    46370    7802      4638  52.1%
+        byte_stuffer              10    20959    2402     20959  23.6%
+        sync_fifo                 10    20773    4710     20773  23.4%
+      ht_lane                      2    40980    7740        90  46.1%
+        ht_cleanup                 2    13560    2064      7936  15.2%
+          ht_mel_encoder           2      382      56       382   0.4%
+          ht_uvlc                  2      202       0       202   0.2%
+          ht_vlc_table             2     5040       0      5040   5.7%
+        ht_distortion              2    10918    2134     10918  12.3%
+        ht_refine                  2    16412    3534     16412  18.5%
+
+The two byte packers are half of the coder. Their ten field FIFOs hold their entries in flops,
+20,773 cells in all, and the MagSgn FIFO of each packer, 17 entries of 72 bits, is 5,881 cells of
+them. The field FIFOs' depths follow from the quads in flight when a packer raises its hold (the
+packer's own comment derives them), so a smaller packer means a shorter hold path or a FIFO built
+otherwise, not merely fewer entries. The sizes are synthesis figures of the coder alone: no
+smaller coder was built or laid out.
+
 Bench groups again
 ------------------
 
