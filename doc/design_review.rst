@@ -305,3 +305,31 @@ The clock gates on the coders were reviewed by a reader given only the requireme
      - reading
      - fixed
 
+
+Findings from the synthesis log
+-------------------------------
+
+Two cases came from reading the synthesis warnings about registers whose reset comes from other registers (``tools/log_excerpts.rst``, layout 016).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 25 20 13
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - ``datapath_rst_n`` is a gate of the core reset's second stage, the two ``dp_hold`` flops and ``test_mode``. If a ``clk`` edge could make it pulse low, every datapath flop would be reset in the middle of work.
+     - high
+     - None needed: outside test mode it is high only while all three of its ``clk`` inputs stay put across the edge, so no such pulse can form, and its only possible pulse releases it for a moment while the datapath is held, which reaches only the first stages of the release synchronizers (block specification, Control and test, Wrappers). Its release is timed as a recovery path.
+     - reasoning in the block specification; sign-off ``slack`` (recovery from the run flag to the four first stages)
+     - pass on 016: 3.96 ns of recovery slack in ``func`` at the slow corner
+   * - F2
+     - Every reset synchronizer's bypass mux switches on ``test_mode`` from ``tck``. With both of its inputs high, the mux may give a short low pulse while the select changes, and so reset a domain when SCAN is loaded.
+     - low
+     - None in the design: the interface (Scan) now says that functional state is not kept across SCAN, as every reset is already required after it.
+     - specification only
+     - not tested: no simulation with cell delays is run, and the zero-delay bench cannot show the pulse
