@@ -27,7 +27,7 @@ Minute      Free memory   Run's processes   Largest three (GiB)
 ==========  ============  ================  =============================================
 
 Free memory is the kernel's available memory, and the run's processes are the sum of the resident
-sets of its session, which counts shared pages more than once (the machine has 47 GiB). Two DRC
+sets of its session, which counts common pages more than once (the machine has 47 GiB). Two DRC
 sessions ran in process groups of their own and outlived the stop; they were ended by their process
 ids.
 
