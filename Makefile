@@ -20,7 +20,7 @@ LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 export FLOW_DIR NETLIST FLOW_SDC THREADS
 
 .PHONY: help synth floorplan pdn place cts grt route eco final gds timing image check signoff-early signoff \
-    handoff eco-modes equiv equiv-final scan-sim xcheck hold-area ir-drop own-checks coder-units clean-flow FORCE
+    handoff eco-modes equiv equiv-final scan-sim xcheck reset-bypass hold-area ir-drop own-checks coder-units clean-flow FORCE
 .SUFFIXES:
 
 help:
@@ -40,7 +40,7 @@ help:
 	@echo "make handoff    GDS, LEF, netlist, SPEF, SDC and Liberty for integration ($(HANDOFF_DIR))"
 	@echo "make coder-units one coder synthesized alone, its cells by sub-unit ($(CODER_UNITS_DIR)/units.txt)"
 	@echo "make check      the floorplan and scan checks on the placed layout"
-	@echo "make own-checks equivalence, scan shift, reset X check, hold area and IR drop on the final layout"
+	@echo "make own-checks equivalence, scan shift, reset X check, reset bypass glitch, hold area and IR drop on the final layout"
 	@echo "make signoff    every sign-off check of the final layout, group by group, then the own checks"
 
 # A stage is redone only when the content of one of its inputs changes: each input has a
@@ -170,6 +170,14 @@ scan-sim: $(FLOW_DIR)/7_final.odb
 xcheck: $(FLOW_DIR)/7_final.odb
 	$(call xcheck_run,$(FLOW_DIR)/7_final.v,$(BUILD)/xcheck)
 
+# Transistor-level transient of the reset bypass muxes while test_mode changes, and of a hazardous
+# mux, which must fail on its dips
+reset-bypass: $(FLOW_DIR)/7_final.odb
+	python3 scripts/reset_bypass.py --netlist $(FLOW_DIR)/7_final.v --out $(BUILD)/reset_bypass --threads $(THREADS)
+	! python3 scripts/reset_bypass.py --cells tests/cases/reset_bypass/nand_mux.sp --master nand_mux2 \
+	    --out $(BUILD)/reset_bypass_hazard --threads $(THREADS) >$(BUILD)/reset_bypass_hazard.log
+	grep -E "^reset bypass: FAIL, [1-9][0-9]* cases" $(BUILD)/reset_bypass_hazard.log
+
 # Hold-buffer area and the static drop of the shift and BIST loads
 POWER_DIR = $(BUILD)/power
 CHECK_STAGE ?= 7_final
@@ -184,7 +192,7 @@ ir-drop:
 
 # Every own check runs, and the target fails if any of them failed
 own-checks: $(FLOW_DIR)/7_final.gds
-	status=0; for target in check equiv-final scan-sim xcheck hold-area ir-drop; do \
+	status=0; for target in check equiv-final scan-sim xcheck reset-bypass hold-area ir-drop; do \
 	    $(MAKE) --no-print-directory $$target CHECK_DEF=$(FLOW_DIR)/7_final.def || { echo "own check $$target FAILED"; status=1; }; \
 	done; exit $$status
 
