@@ -24,7 +24,7 @@ The top has one ``reset_sync`` per domain (``core_rst_n``, ``host_side_rst_n`` a
 
 ``dp_hold`` is the OR of the BIST controller's run flag and its synchronized start request, both flops. ``datapath_rst_n`` does not reach the datapath flops directly. It feeds ``NUM_CODERS`` + 2 more ``reset_sync`` instances (four in the two-coder build), one for each coder (``g_coder_reset[k]``), one for the coefficient side (ingress, distributor, pool and crossbar) and one for the rate side (slope unit, slope table, budget ingress, truncation engine and stream egress). Each of these asserts at once and releases two ``clk`` edges later, close to its own flops, so that the release only has to cross one coder or one side within a period. The layout builds a balanced buffer tree on each of their outputs. The datapath therefore leaves reset two cycles after ``core_rst_n`` and two cycles after ``dp_hold`` falls, which only lengthens the idle time around a BIST run. In test mode every bypass passes its pin, so the reset pin alone drives the datapath reset, because ``dp_hold`` is then just another scan flop. The register file, the core side of the register port and the BIST controller use ``core_rst_n``, so a BIST run leaves the registers alone.
 
-``datapath_rst_n`` is a gate of flops, so its glitches are bounded here. Outside test mode it is high only while ``core_rst_n`` is high and both flops of ``dp_hold`` are low. A pulse that asserts it would need it high on both sides of a ``clk`` edge with an input changing at that edge; but ``core_rst_n`` falls only asynchronously, and both ``dp_hold`` flops are low on both sides, and a flop changes at most once an edge, so no input of the gate changes, whatever gates synthesis builds. The only pulse that can occur releases it: where one ``dp_hold`` flop rises at the edge at which the other falls, ``dp_hold`` may dip for a moment, and ``datapath_rst_n`` may rise as long while the datapath is held. That pulse starts after the edge and ends well before the next one. It reaches only the two stages of the four datapath ``reset_sync`` instances, the datapath flops see only their outputs, and a first stage that the pulse catches in its removal time is cleared again when the pulse ends, a period before the second stage samples it. In test mode ``test_mode`` holds the gate's OR input high, so changes of the ``dp_hold`` scan flops in shift and capture do not reach it, and the reset pin alone drives it. The release of ``datapath_rst_n`` at those stages is timed as a recovery path from the ``dp_hold`` flops. (the sign-off's timing of ``func`` at the slow corner on layout 016 gives it 3.96 ns of recovery slack at each of the four first stages, from the run flag). ``test_mode`` itself comes from ``tck``, and every ``reset_sync`` output switches with it between its second stage and its pin. Outside reset both are high, but a mux cell may give a short low pulse while its select changes, which would reset that domain. ``test_mode`` changes only when SCAN is loaded or left, or by a TAP reset during SCAN, so functional state is not kept across SCAN (see the Scan section of the interface), and every reset is applied after it.
+``datapath_rst_n`` is a gate of flops, so its glitches are bounded here. Outside test mode it is high only while ``core_rst_n`` is high and both flops of ``dp_hold`` are low. A pulse that asserts it would need it high on both sides of a ``clk`` edge with an input changing at that edge; but ``core_rst_n`` falls only asynchronously, and both ``dp_hold`` flops are low on both sides, and a flop changes at most once an edge, so no input of the gate changes, whatever gates synthesis builds. The only pulse that can occur releases it: where one ``dp_hold`` flop rises at the edge at which the other falls, ``dp_hold`` may dip for a moment, and ``datapath_rst_n`` may rise as long while the datapath is held. That pulse starts after the edge and ends well before the next one. It reaches only the two stages of the four datapath ``reset_sync`` instances, the datapath flops see only their outputs, and a first stage that the pulse catches in its removal time is cleared again when the pulse ends, a period before the second stage samples it. In test mode ``test_mode`` holds the gate's OR input high, so changes of the ``dp_hold`` scan flops in shift and capture do not reach it, and the reset pin alone drives it. The release of ``datapath_rst_n`` at those stages is timed as a recovery path from the ``dp_hold`` flops. (the sign-off's timing of ``func`` at the slow corner on layout 016 gives it 3.96 ns of recovery slack at each of the four first stages, from the run flag). ``test_mode`` itself comes from ``tck``, and every ``reset_sync`` output switches with it between its second stage and its pin. Outside reset both are high. The bypass is the kit's mux cell, whose inner node can only be pulled up through a data input's transistor, so with both inputs high it gives no pulse while its select changes (a transistor-level transient shows a dip of 0.7% of the supply at most, design review finding F2). ``test_mode`` changes only when SCAN is loaded or left, or by a TAP reset during SCAN. Functional state is still not kept across SCAN (see the Scan section of the interface), and every reset is applied after it.
 
 Each coder runs on a clock of its own, ``coder_clk[k]``, from a ``cg_gate`` at the top (``g_coder[k].u_clock_gate``) whose enable is
 

@@ -37,3 +37,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 016_mode_eco,signoff,0.091,0.000,0.072,399,0,5706616,860dd91
 017_four_coders_at_freeze,synth,-,-,-,-,-,7693870,uncommitted
 018_whole_signoff_six_cores,signoff,-,-,-,-,-,-,748827b
+019_reset_bypass_transient,own,-,-,-,-,-,-,d06c82d
