@@ -27,13 +27,13 @@ First review
      - high
      - 80 um channels between facing pin edges with narrow halos on the pin side, at least 60 um of rows.
      - sign-off ``timing`` (SRAM read paths at slow) and ``electrical`` (``A_DOUT`` capacitance)
-     - not run yet
+     - pass on 016: setup +0.091 ns at the slow corner, no capacitance miss
    * - R3
      - Slope banks turned R90 left 166 tracks for 181 nets at each channel mouth, and their Metal4 stripes ran parallel to the Metal5 straps.
      - high
      - Every SRAM R0 or MX. Slope tables as four rows of three banks along the north edge, X rows and Y rows each facing one channel.
      - global route overflow; sign-off ``grid`` and ``macros``; ``scripts/check_floorplan.py`` (orientation)
-     - orientation checked at placement; routing not run yet
+     - pass on 016: the incremental global route left 399 tracks of overflow, which detailed routing cleared with no violation; ``grid``, ``macros`` and the floorplan check passed
    * - R4
      - With whole-segment packing, a packer with small FIFOs fills by quad 32 and deadlocks all coders.
      - high
@@ -93,19 +93,19 @@ First review
      - medium
      - In ``shift`` only ``test_mode`` is held.
      - sign-off ``timing`` in ``shift``
-     - not run yet
+     - pass on 016: sign-off ``slack`` passed in ``shift`` (hold +0.072 ns)
    * - R14
      - The stock straps give about 40 mV at 1.25 times the BIST load against 24 mV.
      - medium
      - About 20% TopMetal1 and 10% Metal5 coverage, sized from the drop map.
      - sign-off ``ir`` and the project's own drop runs for scan shift and BIST
-     - not run yet
+     - pass on 016: ``ir`` passed; BIST 1.64%, scan shift 1.39% against 2%
    * - R15
      - The ``coef_ready`` budget seemed to miss by 0.23 ns once the tree's delay was added.
      - none
      - Not a fault: port budgets count from the mean clock arrival at the block's registers.
      - sign-off ``sdc`` and ``clocks``
-     - ``sdc`` in ``--early``; ``clocks`` not run yet
+     - pass on 016: ``sdc`` and ``clocks`` passed, 0.284 ns from the mean in ``func``
 
 Second review
 -------------
@@ -278,7 +278,7 @@ The clock gates on the coders were reviewed by a reader given only the requireme
      - ``test_mode`` in the enable comes from ``tck``, so SCAN loaded during a BIST run would change the enable anywhere in the ``clk`` cycle.
      - medium
      - The enable is ``not dp_hold`` alone; ``scan_en`` opens the gate for shift.
-     - reading; sign-off ``crossings`` not yet run on 013
+     - reading; sign-off ``crossings`` (passed on 016)
      - fixed
    * - E3
      - With ``test_mode`` forcing the enable, a stuck-at fault on the enable could not be tested.
