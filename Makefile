@@ -20,7 +20,7 @@ LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 export FLOW_DIR NETLIST FLOW_SDC THREADS
 
 .PHONY: help synth floorplan pdn place cts grt route eco final gds timing image check signoff-early signoff \
-    handoff eco-modes equiv equiv-final scan-sim xcheck reset-bypass hold-area ir-drop own-checks coder-units clean-flow FORCE
+    handoff eco-modes equiv equiv-final scan-sim scan-capture xcheck reset-bypass hold-area ir-drop own-checks coder-units clean-flow FORCE
 .SUFFIXES:
 
 help:
@@ -40,7 +40,7 @@ help:
 	@echo "make handoff    GDS, LEF, netlist, SPEF, SDC and Liberty for integration ($(HANDOFF_DIR))"
 	@echo "make coder-units one coder synthesized alone, its cells by sub-unit ($(CODER_UNITS_DIR)/units.txt)"
 	@echo "make check      the floorplan and scan checks on the placed layout"
-	@echo "make own-checks equivalence, scan shift, reset X check, reset bypass glitch, hold area and IR drop on the final layout"
+	@echo "make own-checks equivalence, scan shift, clock gate faults by scan capture, reset X check, reset bypass glitch, hold area and IR drop on the final layout"
 	@echo "make signoff    every sign-off check of the final layout, group by group, then the own checks"
 
 # A stage is redone only when the content of one of its inputs changes: each input has a
@@ -167,6 +167,17 @@ equiv-final: $(FLOW_DIR)/7_final.odb
 # Scan shift through every chain, and no unknown control output after reset, on the final netlist
 scan-sim: $(FLOW_DIR)/7_final.odb
 	$(call scan_shift_run,$(FLOW_DIR)/7_final.v,$(FLOW_DIR)/3_place.chains,$(BUILD)/scan_sim)
+# Stuck-at faults on the coders' clock gate pins, each detected by scan loads and captures; the
+# comparison must fail on a run without a fault and on a fault credited to the other coder's gate
+scan-capture: $(FLOW_DIR)/7_final.odb
+	$(call scan_capture_run,$(FLOW_DIR)/7_final.v,$(FLOW_DIR)/3_place.chains,$(BUILD)/scan_capture)
+	! python3 scripts/scan_capture.py check $(FLOW_DIR)/3_place.chains $(BUILD)/scan_capture/sites.txt \
+	    $(BUILD)/scan_capture/good.txt 0:0:$(BUILD)/scan_capture/good.txt >$(BUILD)/scan_capture/bad_none.txt
+	grep -q "FAIL  not detected" $(BUILD)/scan_capture/bad_none.txt
+	! python3 scripts/scan_capture.py check $(FLOW_DIR)/3_place.chains $(BUILD)/scan_capture/sites.txt \
+	    $(BUILD)/scan_capture/good.txt 2:0:$(BUILD)/scan_capture/site0_sa0.txt >$(BUILD)/scan_capture/bad_coder.txt
+	grep -q "FAIL  differences outside the gated coder" $(BUILD)/scan_capture/bad_coder.txt
+	@echo "scan capture: both bad inputs failed the comparison"
 xcheck: $(FLOW_DIR)/7_final.odb
 	$(call xcheck_run,$(FLOW_DIR)/7_final.v,$(BUILD)/xcheck)
 
@@ -192,7 +203,7 @@ ir-drop:
 
 # Every own check runs, and the target fails if any of them failed
 own-checks: $(FLOW_DIR)/7_final.gds
-	status=0; for target in check equiv-final scan-sim xcheck reset-bypass hold-area ir-drop; do \
+	status=0; for target in check equiv-final scan-sim scan-capture xcheck reset-bypass hold-area ir-drop; do \
 	    $(MAKE) --no-print-directory $$target CHECK_DEF=$(FLOW_DIR)/7_final.def || { echo "own check $$target FAILED"; status=1; }; \
 	done; exit $$status
 
