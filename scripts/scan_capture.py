@@ -1,19 +1,5 @@
 #!/usr/bin/env python3
-"""Stuck-at faults on the coders' clock gates, shown by scan loads and captures on a netlist.
-
-Three steps:
-  instrument  copies the netlist with each fault site (a pin of a coder's clock gate) fed by a
-              wire of its own, and writes the bench's include that forces one site to 0 or 1
-  patterns    writes two scan loads and a last unload: load 0 holds the BIST hold flops at 0,
-              so the coder clocks are enabled in its capture, and load 1 sets the hold, so
-              they are gated off; every other bit is pseudo-random
-  check       compares the scan_out of each fault's run with the fault-free run
-
-A fault is detected when some unloaded bit is 0 in one run and 1 in the other. A fault on the
-enable (GATE) pin, or the test-enable (SCE) pin stuck at 1, changes only what one capture clock
-edge loads into the flops behind that gate, so each of its differences must map to a flop of
-that coder. Unknown bits (the SRAMs' contents) count for nothing.
-"""
+"""Stuck-at faults on the coders' clock gates, shown by scan loads and captures on a netlist."""
 
 import argparse
 import os
@@ -217,6 +203,8 @@ def cell_at(chains, chain_depths, chain, unload_cycle):
 
 
 def check(args):
+    # A fault counts as detected on a bit that is 0 in one run and 1 in the other; unknown
+    # bits, such as those the SRAMs give, count for nothing
     chains = read_chains(args.chains)
     sites = read_sites(args.sites)
     cycles = shift_cycles(chains)
@@ -291,7 +279,7 @@ def check(args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
 
     step = commands.add_parser("instrument", help="netlist with the fault sites on wires, and the bench include")

@@ -1,5 +1,4 @@
-// Scan capture bench for the netlist: SCAN through the TAP, then scan loads, each followed by one
-// capture clock, and a last unload, with one fault site of the coder clock gates stuck if asked
+// Scan loads and captures on the netlist, with a coder clock gate pin stuck if asked
 `timescale 1ns/1ps
 
 module scan_capture_tb;
