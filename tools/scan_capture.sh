@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Stuck-at faults on the coders' clock gates, each shown by scan loads and captures in poppy
+# Stuck-at faults on the clock gates, each shown by scan loads and captures in poppy
 # usage: tools/scan_capture.sh NETLIST CHAINS [OUTPUT_DIR]
 set -euo pipefail
 
