@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Stuck-at faults on the coders' clock gates, shown by scan loads and captures on a netlist."""
+"""Stuck-at faults on the clock gates, shown by scan loads and captures on a netlist."""
 
 import argparse
 import os
@@ -9,12 +9,15 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_shift import CHAINS, edge_latency, read_chains  # noqa: E402
 
-GATE_INSTANCE = re.compile(r"^\s*(\S+)\s+\\(g_coder\[(\d+)\]\.u_clock_gate\.u_cell)\s+\(")
+GATE_INSTANCE = re.compile(r"^\s*(\S+)\s+\\((g_coder\[\d+\]|u_mbist)\.u_clock_gate\.u_cell)\s+\(")
 PINS = ("GATE", "SCE")
 HOLD_FLOPS = {
     "running": re.compile(r"^u_mbist\.running_q\b"),
     "start": re.compile(r"^u_mbist\.u_start_sync\.sync_q\b"),
+    "active": re.compile(r"^u_mbist\.active_q\b"),
 }
+# load 0 opens every gate and load 1 closes them
+HOLD_VALUES = ({"running": 0, "start": 0, "active": 1}, {"running": 1, "start": 0, "active": 0})
 LOADS = 2
 SEED = 0x2F3A1
 
@@ -39,7 +42,7 @@ def instrument(args):
             output.append(line)
             index += 1
             continue
-        cell, instance, coder = match.group(1), match.group(2), int(match.group(3))
+        cell, instance, unit = match.group(1), match.group(2), match.group(3)
         block = []
         while True:
             block.append(lines[index])
@@ -55,25 +58,23 @@ def instrument(args):
                 sys.exit(f"{args.netlist}: {instance} has no {pin} connection")
             wire = f"fault_site_{len(sites)}"
             sites.append({"wire": wire, "net": pin_match.group(1).strip(), "instance": instance,
-                          "coder": coder, "pin": pin, "cell": cell})
+                          "unit": unit, "pin": pin, "cell": cell})
             text = text[: pin_match.start(1)] + wire + text[pin_match.end(1):]
         output.append(text)
-    if not sites:
-        sys.exit(f"{args.netlist}: no coder clock gate found")
+    units = [site["unit"] for site in sites[::len(PINS)]]
+    if "u_mbist" not in units or "g_coder[0]" not in units:
+        sys.exit(f"{args.netlist}: clock gates of {units}, the BIST controller's and coder 0's expected")
     if module_end is None or first_wire is None or first_wire > module_end:
         sys.exit(f"{args.netlist}: no wire declaration and endmodule found")
-    coders = sorted({site["coder"] for site in sites})
-    if coders != list(range(len(coders))):
-        sys.exit(f"{args.netlist}: coder clock gates {coders} are not numbered from 0")
     output[module_end:module_end] = [f" assign {site['wire']} = {site['net']};\n" for site in sites]
     output[first_wire:first_wire] = [f" wire {site['wire']};\n" for site in sites]
     with open(args.output, "w") as handle:
-        handle.write(f"// {args.netlist} with its coder clock gates' pins on wires of their own,"
+        handle.write(f"// {args.netlist} with its clock gates' pins on wires of their own,"
                      " written by scripts/scan_capture.py\n")
         handle.writelines(output)
 
     with open(args.include, "w") as handle:
-        handle.write("// Fault sites of the coder clock gates, written by scripts/scan_capture.py\n")
+        handle.write("// Fault sites of the clock gates, written by scripts/scan_capture.py\n")
         handle.write(f"localparam int FAULT_SITES = {len(sites)};\n\n")
         handle.write("task automatic apply_fault(input int site, input logic value);\n  case (site)\n")
         for number, site in enumerate(sites):
@@ -85,9 +86,9 @@ def instrument(args):
         handle.write("\", " + ", ".join(f"dut.{site['wire']}" for site in sites) + ");\nendfunction\n")
 
     with open(args.sites, "w") as handle:
-        handle.write("# site wire coder pin instance net\n")
+        handle.write("# site wire unit pin instance net\n")
         for number, site in enumerate(sites):
-            handle.write(f"{number} {site['wire']} {site['coder']} {site['pin']} {site['instance']} {site['net']}\n")
+            handle.write(f"{number} {site['wire']} {site['unit']} {site['pin']} {site['instance']} {site['net']}\n")
     print(len(sites))
     return 0
 
@@ -101,7 +102,7 @@ def read_sites(path):
             words = line.split()
             if len(words) != 6 or int(words[0]) != len(sites):
                 sys.exit(f"{path}: bad site line '{line.strip()}'")
-            sites.append({"wire": words[1], "coder": int(words[2]), "pin": words[3], "instance": words[4]})
+            sites.append({"wire": words[1], "unit": words[2], "pin": words[3], "instance": words[4]})
     if not sites:
         sys.exit(f"{path}: no sites")
     return sites
@@ -152,8 +153,7 @@ def write_patterns(args):
         for load in range(LOADS):
             for key, (chain, depth) in holds.items():
                 if chain == index:
-                    value = 1 if (load == 1 and key == "running") else 0
-                    bits[load * cycles + cycles - 1 - depth] = value
+                    bits[load * cycles + cycles - 1 - depth] = HOLD_VALUES[load][key]
         columns.append(bits)
     with open(args.output, "w") as handle:
         handle.write(f"// {LOADS} scan loads and an unload of {cycles} cycles each, bit 15 first,"
@@ -225,7 +225,7 @@ def check(args):
 
     lines.append(f"{'site':>4}  {'instance.pin':<36} {'stuck':>5}  {'reset':>6}  {'load 0':>6}  {'load 1':>6}  "
                  f"{'other':>5}  result\n(differing bits in the unload of the state before the test and of each capture;"
-                 f" other: those of the first differing capture outside the gated coder)")
+                 f" other: those of the first differing capture outside the gated unit)")
     for run in args.faulty:
         match = re.fullmatch(r"(\d+):([01]):(.+)", run)
         if not match:
@@ -247,10 +247,10 @@ def check(args):
                 if a in "01" and b in "01" and a != b:
                     windows[window] += 1
                     name = cell_at(chains, chain_depths, chain, cycle - window * cycles) if window else None
-                    if name is None or not name.startswith(f"g_coder[{site['coder']}]."):
+                    if name is None or not name.startswith(site["unit"] + "."):
                         outside[window].append(f"chain {chain} cycle {cycle} ({name or 'no cell'})")
         # Until the first capture that differs, both runs hold the same state, SRAMs included, so
-        # that capture's differences must all lie behind the gate. Later loads write the SRAMs
+        # that capture's differences must all lie in the gated unit. Later loads write the SRAMs
         # during shift from bits that differ, and their differences may spread.
         first = next((window for window, count in enumerate(windows) if count), None)
         elsewhere = outside[first] if first is not None else []
@@ -264,7 +264,7 @@ def check(args):
         if not detected:
             note = "  not detected"
         elif local and elsewhere:
-            note = "  differences outside the gated coder: " + "; ".join(elsewhere[:4])
+            note = "  differences outside the gated unit: " + "; ".join(elsewhere[:4])
         lines.append(f"{number:>4}  {site['instance'] + '.' + site['pin']:<36} {value:>5}  "
                      + "  ".join(f"{count:>6}" for count in windows)
                      + f"  {len(elsewhere):>5}  " + ("detected" if ok else "FAIL") + note)
