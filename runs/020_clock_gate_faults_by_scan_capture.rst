@@ -31,7 +31,7 @@ Result
 ------
 
 Commit 2f8ef65 ran the two coder gates and gave the same figures for them, except 86 instead of
-62 differing bits in the last unload of coder 1's enable stuck at 0. Commit 45c6d83 added the BIST
+62 differing bits in the last unload of coder 1's enable stuck at 0. Commit b82f473 added the BIST
 controller's gate, whose load sets ``active_q``, and gave:
 
 ==================================  =====  ===============  ========  ========  =========

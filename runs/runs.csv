@@ -38,4 +38,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 017_four_coders_at_freeze,synth,-,-,-,-,-,7693870,uncommitted
 018_whole_signoff_six_cores,signoff,-,-,-,-,-,-,748827b
 019_reset_bypass_transient,own,-,-,-,-,-,-,d06c82d
-020_clock_gate_faults_by_scan_capture,own,-,-,-,-,-,-,45c6d83
+020_clock_gate_faults_by_scan_capture,own,-,-,-,-,-,-,b82f473
