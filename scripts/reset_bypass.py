@@ -1,10 +1,12 @@
 """Transient check of the reset bypass muxes while test_mode changes with both inputs high.
 
-Usage: python3 reset_bypass.py --netlist FINAL.v --out DIR [--cells FILE.sp --master NAME]
+Usage: python3 reset_bypass.py --netlist FINAL.v --spef FINAL.spef --liberty CELLS.lib --out DIR
+       python3 reset_bypass.py --cells FILE.sp --master NAME --out DIR
 
 Every master found on a u_bypass instance of the netlist is simulated at each transistor corner,
-select slew and load. The output must not dip by more than a tenth of the supply. --cells and
---master put a subcircuit of our own in place of the netlist's masters.
+select slew and load. The output must not dip by more than a tenth of the supply, and each
+instance's extracted load must lie within the loads simulated. --cells and --master put a
+subcircuit of our own in place of the netlist's masters.
 """
 
 import argparse
@@ -29,7 +31,7 @@ CORNERS = [
     ("mos_fs", 1.20, 25),
 ]
 SLEWS_NS = [0.02, 0.2, 1.0, 2.0]
-LOADS_FF = [1, 50]
+LOADS_FF = [1, 50, 100]
 DIP_LIMIT = 0.10
 
 # select rises at 1 ns and falls at 7 ns
@@ -47,6 +49,91 @@ def bypass_masters(netlist):
             if match:
                 masters.add(match.group(1))
     return sorted(masters)
+
+
+def bypass_loads(netlist, spef, liberty):
+    """Wire capacitance of each bypass output from the SPEF, plus the input pins it drives."""
+    instance_start = re.compile(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\(")
+    connection = re.compile(r"\.(\w+)\(([^()]*)\)")
+    instances = []
+    with open(netlist) as handle:
+        block = None
+        for line in handle:
+            if block is None:
+                match = instance_start.match(line)
+                if not match or match.group(1) in ("module", "input", "output", "wire", "assign"):
+                    continue
+                block = [match.group(1), match.group(2).lstrip("\\"), line]
+            else:
+                block[2] += line
+            if line.rstrip().endswith(");"):
+                pins = {pin: net.strip().lstrip("\\").strip() for pin, net in connection.findall(block[2])}
+                instances.append((block[0], block[1], pins))
+                block = None
+
+    outputs = {}
+    for cell, name, pins in instances:
+        if "u_bypass" in name:
+            if "X" not in pins:
+                sys.exit(f"reset bypass: FAIL, {name} has no output X")
+            outputs[pins["X"]] = name
+    loads = {net: [] for net in outputs}
+    for cell, name, pins in instances:
+        for pin, net in pins.items():
+            if net in loads and not (name == outputs[net] and pin == "X"):
+                loads[net].append((cell, pin))
+
+    pin_caps = {}
+    cell = pin = None
+    unit = None
+    with open(liberty) as handle:
+        for line in handle:
+            match = re.match(r"\s*capacitive_load_unit\s*\(\s*([0-9.]+)\s*,\s*(\w+)\s*\)", line)
+            if match:
+                unit = float(match.group(1)) * {"pf": 1000.0, "ff": 1.0}[match.group(2).lower()]
+            match = re.match(r'\s*cell\s*\(\s*"?(\w+)"?\s*\)', line)
+            if match:
+                cell, pin = match.group(1), None
+                continue
+            match = re.match(r'\s*pin\s*\(\s*"?(\w+)"?\s*\)', line)
+            if match:
+                pin = match.group(1)
+                continue
+            match = re.match(r"\s*capacitance\s*:\s*([0-9.eE+-]+)", line)
+            if match and cell and pin and (cell, pin) not in pin_caps:
+                pin_caps[(cell, pin)] = float(match.group(1))
+    if unit is None:
+        sys.exit(f"reset bypass: FAIL, no capacitive_load_unit in {liberty}")
+
+    spef_unit = None
+    names = {}
+    wire = {}
+    with open(spef) as handle:
+        for line in handle:
+            if line.startswith("*C_UNIT"):
+                words = line.split()
+                spef_unit = float(words[1]) * {"PF": 1000.0, "FF": 1.0}[words[2].upper()]
+            elif line.startswith("*D_NET"):
+                words = line.split()
+                net = names.get(words[1], words[1]).replace("\\", "")
+                if net in loads:
+                    wire[net] = float(words[2]) * spef_unit
+            elif line.startswith("*") and len(line.split()) == 2 and line.split()[0][1:].isdigit():
+                key, value = line.split()
+                names[key] = value
+    if spef_unit is None:
+        sys.exit(f"reset bypass: FAIL, no *C_UNIT in {spef}")
+
+    result = []
+    for net, name in sorted(outputs.items(), key=lambda item: item[1]):
+        if net not in wire:
+            sys.exit(f"reset bypass: FAIL, no parasitics of {net} ({name}) in {spef}")
+        missing = [f"{cell}/{pin}" for cell, pin in loads[net] if (cell, pin) not in pin_caps]
+        if missing:
+            sys.exit(f"reset bypass: FAIL, no capacitance of {', '.join(missing)} in {liberty}")
+        pins = sum(pin_caps[load] for load in loads[net]) * unit
+        result.append((name, net, wire[net], len(loads[net]), pins))
+    return result
 
 
 def deck(corner, vdd, temp, masters, extra_cells):
@@ -110,6 +197,8 @@ def simulate(job):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist")
+    parser.add_argument("--spef")
+    parser.add_argument("--liberty")
     parser.add_argument("--out", required=True)
     parser.add_argument("--cells")
     parser.add_argument("--master")
@@ -135,6 +224,22 @@ def main():
         if not masters:
             sys.exit(f"reset bypass: FAIL, no u_bypass instance in {args.netlist}")
     print(f"reset bypass: masters {' '.join(masters)}")
+
+    # the extracted loads must lie within the simulated ones
+    load_failures = 0
+    if not args.cells:
+        for path in (args.spef, args.liberty):
+            if not path or not os.path.isfile(path):
+                sys.exit(f"reset bypass: FAIL, --spef and --liberty need readable files ({path})")
+        for name, net, wire, count, pins in bypass_loads(args.netlist, args.spef, args.liberty):
+            total = wire + pins
+            inside = min(LOADS_FF) <= total <= max(LOADS_FF)
+            load_failures += not inside
+            print(f"reset bypass: load of {name} ({net}): {wire:.1f} fF wire, {count} pins {pins:.1f} fF,"
+                  f" {total:.1f} fF " + ("within" if inside else "OUTSIDE") + f" {min(LOADS_FF)} to {max(LOADS_FF)} fF")
+        if load_failures:
+            print(f"reset bypass: FAIL, {load_failures} extracted loads outside the simulated ones")
+            return 1
 
     args.out = os.path.abspath(args.out)
     os.makedirs(args.out, exist_ok=True)
@@ -163,6 +268,7 @@ def main():
     if failures or not rows:
         print(f"reset bypass: FAIL, {failures} cases")
         return 1
+
     print("reset bypass: PASS")
     return 0
 
