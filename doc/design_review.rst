@@ -331,5 +331,5 @@ Two cases came from reading the synthesis warnings about registers whose reset c
      - Every reset synchronizer's bypass mux switches on ``test_mode`` from ``tck``. With both of its inputs high, the mux may give a short low pulse while the select changes, and so reset a domain when SCAN is loaded.
      - low
      - None needed in the design. The kit's mux is one complex gate whose every pull-up path runs through a data input's transistor, so with both data inputs high its inner node cannot rise while the select changes. The interface (Scan) still keeps no functional state across SCAN, as every reset is required after it anyway.
-     - ``make reset-bypass``: a transistor-level transient of each bypass mux master of the final netlist at five transistor corners, four select slews (0.02 to 2 ns) and two loads, and of a two-level NAND mux, which the check must fail
-     - pass on 016: worst dip 0.7% of the supply against a limit of 10%; the NAND mux failed 34 of its 40 cases, down to 0 V
+     - ``make reset-bypass``: a transistor-level transient of each bypass mux master of the final netlist at five transistor corners, four select slews (0.02 to 2 ns) and three loads (1, 50 and 100 fF, which must hold every mux's extracted load), and of a two-level NAND mux, which the check must fail (runs 019 and 021)
+     - pass on 016: worst dip 0.7% of the supply against a limit of 10%, extracted loads 8.0 to 52.4 fF; the NAND mux failed 39 of its 60 cases, down to 0 V

@@ -39,3 +39,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 018_whole_signoff_six_cores,signoff,-,-,-,-,-,-,748827b
 019_reset_bypass_transient,own,-,-,-,-,-,-,d06c82d
 020_clock_gate_faults_by_scan_capture,own,-,-,-,-,-,-,b82f473
+021_reset_bypass_loads,own,-,-,-,-,-,-,41a7d7a
