@@ -4,7 +4,8 @@
 Run 019 simulated the bypass muxes into lumped loads of 1 and 50 fF and did not say whether those
 cover the layout. We now read each mux's output net from the final netlist, take its wire
 capacitance from the slow-corner SPEF of the last ECO stage and add the input capacitance of
-every pin it drives from the slow Liberty. On layout 016 (``make reset-bypass``, commit 41a7d7a) this gave:
+every pin it drives from the slow Liberty. On layout 016 (``make reset-bypass``, commit 41a7d7a)
+this gave:
 
 ====================================  ========  ====  ========  ========
 Bypass mux                            Wire      Pins  Pin cap   Load
