@@ -1,5 +1,5 @@
 020 Stuck-at faults on the clock gates, by scan capture
-======================================================
+=======================================================
 
 Design review finding E3 says that while ``test_mode`` forced the coders' clock gates open, a
 stuck-at fault on their enable could not be tested. Since E2 the enable is ``not dp_hold`` alone,
