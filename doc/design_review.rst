@@ -124,26 +124,26 @@ Second review
      - The core reset cleared ``host_ack`` asynchronously while the host side kept running, so ``host_ack`` could fall inside the host's setup window and the bridge could repeat an access that the host took as done.
      - medium
      - The core reset crosses to ``host_clk`` through ``sync_2ff`` and acts only as a synchronous control there. The minimum reset length (200 ns) covers the synchronizer.
-     - ``tests/unit/control`` (host outputs change only on ``host_clk``); bench run ``registers``; sign-off ``crossings``
-     - see ``doc/verification.rst``
+     - ``tests/unit/control`` (host outputs change only on ``host_clk``); bench run ``registers``; sign-off ``crossings``; sign-off ``faults`` with the old behaviour planted (``host_ack_reset_clear``)
+     - the planted fault fails bench run ``registers`` ("host_ack changed 14.26 ns after a host_clk rising edge"); see ``doc/verification.rst``
    * - S2
      - The 144-bit slope entry had no room for the two cleanup planes that each decision had to name, so the engine could not tell plane 5 from plane 7.
      - medium
      - The plane travels in the stream tag of each lane's sub-streams and leaves the decision. Candidates stand in fixed slots, which frees room for the subband.
-     - bench run ``workload`` (tags checked against the model); ``tests/decode``
-     - see ``doc/verification.rst``
+     - bench run ``workload`` (tags checked against the model); ``tests/decode``; sign-off ``faults`` with the plane cleared from every tag (``tag_plane_zero``)
+     - the planted fault fails bench run ``workload`` ("tag plane 0, descriptor plane 7"); see ``doc/verification.rst``
    * - S3
      - Holding the bank addresses in a stall did not hold the read data, so the capture register loaded another coder's quad.
      - high
      - The addresses stop first and an advance bit travels with each read. Coders keep room for three reads in flight.
-     - ``tests/unit/datapath`` (random ``coder_hold``, quad order assertion); bench run ``backpressure``
-     - see ``doc/verification.rst``
+     - ``tests/unit/datapath`` (random ``coder_hold``, quad order assertion); bench run ``backpressure``; sign-off ``faults`` with reads that go on through a stall (``read_during_stall``)
+     - the planted fault fails bench run ``workload`` (a wrong VLC byte); see ``doc/verification.rst``
    * - S4
      - Stream tags did not name the window, so a beat of window W+1 with index 2 could be filed under window W.
      - medium
      - A 2-bit window number, counted from reset, travels in every tag and decision.
-     - bench runs ``truncation`` and ``workload`` (tags and decisions carry the window)
-     - see ``doc/verification.rst``
+     - bench runs ``truncation`` and ``workload`` (tags and decisions carry the window); sign-off ``faults`` with the window cleared from every tag (``tag_window_zero``)
+     - the planted fault fails bench run ``workload`` ("unexpected chunk: window 0"); see ``doc/verification.rst``
 
 Review of the changes
 ---------------------

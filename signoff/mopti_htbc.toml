@@ -120,3 +120,24 @@ reason = "no writable register field lies above bit 4 (CTRL, ITER_LIMIT, EVENTS)
 mode = "func"
 sources.VDD = [["TopMetal1", 880.16, 570.38], ["TopMetal1", 2780.16, 570.38], ["TopMetal1", 1780.16, 1140.77], ["TopMetal1", 880.16, 1711.15], ["TopMetal1", 2780.16, 1711.15]]
 sources.VSS = [["TopMetal1", 860.16, 570.38], ["TopMetal1", 2760.16, 570.38], ["TopMetal1", 1760.16, 1140.77], ["TopMetal1", 860.16, 1711.15], ["TopMetal1", 2760.16, 1711.15]]
+
+# Bugs of the second review of the plan, planted one at a time; the bench must fail on each
+[[fault]]
+name = "tag_window_zero"
+patch = "tests/cases/faults/tag_window_zero.patch"
+fails = "bench"
+
+[[fault]]
+name = "tag_plane_zero"
+patch = "tests/cases/faults/tag_plane_zero.patch"
+fails = "bench"
+
+[[fault]]
+name = "read_during_stall"
+patch = "tests/cases/faults/read_during_stall.patch"
+fails = "bench"
+
+[[fault]]
+name = "host_ack_reset_clear"
+patch = "tests/cases/faults/host_ack_reset_clear.patch"
+fails = "bench"
