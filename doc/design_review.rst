@@ -68,14 +68,14 @@ First review
      - BIST started in mid-traffic overwrote the pool and slope tables while the datapath ran on.
      - high
      - A BIST run holds the datapath in reset and sets ``EVENTS.BIST_DROPPED``.
-     - bench run ``bist_midtraffic``
-     - see ``doc/verification.rst``
+     - bench run ``bist_midtraffic``; sign-off ``faults`` with the hold taken out (``bist_without_hold``)
+     - the planted fault fails bench run ``bist``; see ``doc/verification.rst``
    * - R10
      - A core reset during an acknowledge let ``host_ack`` rise 15 ns into the reset.
      - medium
      - The core reset reaches the host side, clears the returning acknowledge and holds ``host_ack`` low (now through ``sync_2ff``, see S1).
-     - bench run ``registers`` (``rst_n`` in each cycle of a handshake); ``tests/unit/control``
-     - see ``doc/verification.rst``
+     - bench run ``registers`` (``rst_n`` in each cycle of a handshake); ``tests/unit/control``; sign-off ``faults`` with ``host_ack`` left high through a core reset (``host_ack_held_in_reset``)
+     - the planted fault fails ``tests/unit/control`` but not the bench, whose host never holds ``host_req`` after an acknowledge (listed in ``doc/verification.rst``)
    * - R11
      - Full-scale code-blocks at low planes need 5 to 6 kB, which the stream port cannot carry in 300 cycles.
      - medium
@@ -164,8 +164,8 @@ The changes S1 to S4, the canonical slot order of the slope entry and the beat-c
      - A core read finishes 3 ns before ``rst_n`` falls. The acknowledge is already in the host-side synchronizer, so ``host_ack`` rises one ``host_clk`` later, 18 ns into the reset, and the host takes read data that the reset has cleared (or a write that the reset undoes).
      - medium
      - The read data cross through a host-side holding register loaded from core data that has no reset. The interface states that ``host_ack`` is held low from the third ``host_clk`` edge after ``rst_n`` falls, and that an access acknowledged before it was carried out before the reset.
-     - bench run ``registers`` (``rst_n`` in each cycle of a handshake); ``tests/unit/control``
-     - see ``doc/verification.rst``
+     - bench run ``registers`` (``rst_n`` in each cycle of a handshake); ``tests/unit/control``; sign-off ``faults`` with ``host_ack`` left high through a core reset (``host_ack_held_in_reset``)
+     - the planted fault fails ``tests/unit/control`` but not the bench, whose host never holds ``host_req`` after an acknowledge (listed in ``doc/verification.rst``)
    * - C2
      - ``rst_n`` falls after beat 19 of a code-block. The wavelet engine still holds beat 20, the block counts it as beat 0, and every later code-block, descriptor and window is misframed, since a ``coef_first`` mismatch only sets a flag.
      - high

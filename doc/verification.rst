@@ -175,7 +175,7 @@ The ``extremes`` run first failed on the RTL. Under ``strm_ready`` back-pressure
 
 Every check was seen to fail once. Bad case files (a flipped stream byte, a wrong byte count, a flipped decision bit, a missing file), a wrong ``+fault_bank``, a run without a planted fault and a short watchdog each give ``BENCH FAIL``. So do RTL copies with one planted fault each: a wrong IDCODE, a wrong ``ITER_LIMIT`` reset value, a budget comparison with 300 bytes of slack (the budget sum check fires), ``tdo`` high outside the shift states, ``coef_ready`` high in reset, ``host_ack`` raised during the core reset, ``host_ack`` falling with ``host_req`` between clock edges, ``CTRL.ENABLE`` ignored, and ``coef_ready`` never rising after reset. A TAP that goes from Exit2-DR back to Pause-DR fails the Pause-DR scan, and a March C- with every element ascending fails ``bist_coupling`` while ``bist_fault`` still passes. Of the mutants of the sign-off, a read enable of pool bank B3 stuck on and a slope-table read select stuck on the Y buffer fail on the read-and-write check of the SRAM models, a core reset synchronizer that releases one cycle early fails the ready edge check, one bit of the leading-one chain of the distortion logarithm fails the threshold of an ``extremes`` window, and one bit of the U-VLC suffix fails the VLC bytes of the large-u code-block. The ready edge and BIST hold checks also failed against a top without the datapath's release stage (edge 3, 2,570 clocks).
 
-Four bugs that the second review of the plan described are planted again, one at a time, by the sign-off's ``faults`` check (the patches are in ``tests/cases/faults``), and the bench must fail on each. On the RTL of commit b228cfb all four failed it: the window number cleared from every ``strm_`` tag ("unexpected chunk: window 0") and the cleanup plane cleared from every tag ("tag plane 0, descriptor plane 7") in run ``workload``, crossbar reads that go on through a coder's hold in run ``workload`` (a wrong VLC byte of code-block 22), and ``host_ack`` cleared by ``rst_n`` at once in run ``registers`` ("host_ack changed 14.26 ns after a host_clk rising edge").
+Six bugs that the design reviews described are planted again, one at a time, by the sign-off's ``faults`` check (the patches are in ``tests/cases/faults``). On the RTL of commit b228cfb five fail the bench: the window number cleared from every ``strm_`` tag ("unexpected chunk: window 0") and the cleanup plane cleared from every tag ("tag plane 0, descriptor plane 7") in run ``workload``, crossbar reads that go on through a coder's hold in run ``workload`` (a wrong VLC byte of code-block 22), ``host_ack`` cleared by ``rst_n`` at once in run ``registers`` ("host_ack changed 14.26 ns after a host_clk rising edge"), and a BIST run that no longer holds the datapath in run ``bist`` (the readies low for 53 core clocks instead of 2,574). The sixth, ``host_ack`` left high through a core reset while ``host_req`` is held (review finding R10), passes the bench, because the bench's host drops ``host_req`` as soon as it sees the acknowledge, so no core reset ever finds the bridge acknowledging for more than one host clock. This is a weakness of the bench. The control unit test, whose host keeps ``host_req`` up for a few edges after the acknowledge, fails on it ("host_ack high at ..., 3 host edges into a core reset"), and the sign-off runs that test for this fault. A first choice for R10, the host side acknowledging without the core-up level, turned out to be no fault at the ports: the core reset clears the acknowledge and the core-up level at once, and both cross through two-stage synchronizers, so a synchronized acknowledge never arrives without the core-up level. It is not listed.
 
 Clock gates
 -----------

@@ -141,3 +141,16 @@ fails = "bench"
 name = "host_ack_reset_clear"
 patch = "tests/cases/faults/host_ack_reset_clear.patch"
 fails = "bench"
+
+# Bugs of the first review, planted the same way
+[[fault]]
+name = "bist_without_hold"
+patch = "tests/cases/faults/bist_without_hold.patch"
+fails = "bench"
+
+# The bench's host drops host_req after each acknowledge, so the unit test, whose host lingers, shows this one
+[[fault]]
+name = "host_ack_held_in_reset"
+patch = "tests/cases/faults/host_ack_held_in_reset.patch"
+command = "bash tests/unit/control/run.sh"
+says = "host_ack high at"
