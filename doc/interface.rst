@@ -40,7 +40,7 @@ After ``rst_n`` is released, ``coef_ready`` and ``bud_ready`` rise within 8 core
 
 A reset of one domain alone has these effects on the others:
 
-* Core reset alone. Work in flight is dropped, the window number restarts at 0, and the registers return to their reset values. The host side sees the core reset only through a two-stage synchronizer on ``host_clk``, so every host-side signal changes on ``host_clk``, and ``host_ack`` is held low from the third ``host_clk`` edge after ``rst_n`` falls until the core is out of reset. An access acknowledged before that edge was carried out before the reset: its read data are valid, because they are held in a host-side register loaded from core data that no reset clears, and a write is undone by the reset rather than repeated. An access whose acknowledge has not reached the host by then is held, and carried out once the core is out of reset. A write that the core had already done but not yet acknowledged is therefore done again after the reset. A memory BIST run in progress is abandoned and its status cleared.
+* Core reset alone. Work in flight is dropped, the window number restarts at 0, and the registers return to their reset values. The host side sees the core reset only through a two-stage synchronizer on ``host_clk``, so every host-side signal changes on ``host_clk``, and ``host_ack`` is held low from the third ``host_clk`` edge after ``rst_n`` falls until the core is out of reset. An access acknowledged before that edge was carried out before the reset: its read data are valid, because they are held in a host-side register loaded from core data that no reset clears, and a write is undone by the reset rather than repeated, unless ``host_req`` is still high once the core is out of reset. The access is then carried out again and ``host_ack`` rises again. An access whose acknowledge has not reached the host by then is held, and carried out once the core is out of reset. A write that the core had already done but not yet acknowledged is therefore done again after the reset. A memory BIST run in progress is abandoned and its status cleared.
 * Host reset alone. The core keeps running. An access in flight when ``host_rst_n`` falls may or may not take effect, so the host must repeat it after the reset. The core side of the port returns to idle once it sees the request drop.
 * TAP reset alone. The instruction register returns to IDCODE and ``test_mode`` falls. A memory BIST run in progress runs to its end, and its status stays readable.
 
@@ -107,7 +107,7 @@ Every lane of every code-block sends all six sub-streams, each ended by exactly 
 
 The frame-store writer forms each code-block's segments from the sub-streams of the lane and pass count that its decision names. The cleanup segment is MagSgn, then MEL, then the VLC bytes reversed, then the VLC head reversed. The refinement segment is SigProp, then the MagRef bytes reversed. The coding specification gives the exact forms for one, two and three passes.
 
-The writer must take chunks without waiting for decisions. A window's decisions depend on all its code-blocks being coded, and a stalled stream port stalls the coders, so a writer that waits for decisions deadlocks the block. ``strm_ready`` may otherwise be held low for any time. Nothing is lost, and the coders wait.
+The writer must take chunks without waiting for decisions. A window's decisions depend on all its code-blocks being coded, and a stalled stream port stalls the coders, so a writer that waits for decisions deadlocks the block. ``strm_ready`` may otherwise be held low for any time. Nothing is lost, and the coders wait. A chunk that is not taken stays on the port unchanged.
 
 Decision port (east)
 --------------------
@@ -169,14 +169,14 @@ Signal             Dir   Width  Meaning
 ``host_rdata``     out   32     read data, valid while ``host_ack`` is high
 =================  ====  =====  ===================================================
 
-An access is a four-phase handshake on ``host_clk``. The host raises ``host_req`` with ``host_we``, ``host_addr`` and ``host_wdata`` stable, the block raises ``host_ack`` once the access is done, the host lowers ``host_req``, and the block lowers ``host_ack``. The host raises ``host_req`` again only after ``host_ack`` is low. One access is in flight at a time. An access takes about eight host clocks.
+An access is a four-phase handshake on ``host_clk``. The host raises ``host_req`` with ``host_we``, ``host_addr`` and ``host_wdata`` stable, the block raises ``host_ack`` once the access is done, the host lowers ``host_req``, and the block lowers ``host_ack``. The host raises ``host_req`` again only after ``host_ack`` is low. One access is in flight at a time. ``host_ack`` rises at most five ``host_clk`` edges after the edge that first samples ``host_req`` high.
 
 =========  ==================  ====  =======  ===============================================================
 Address    Register            Type  Reset    Fields
 =========  ==================  ====  =======  ===============================================================
 ``0x00``   ``CTRL``            RW    0x1      ``[0]`` ENABLE. While 0, no new code-block is taken (``coef_ready`` falls after the current one).
 ``0x04``   ``ITER_LIMIT``      RW    11       ``[3:0]`` bisection passes. A write of 0 stores 1, and one above 11 stores 11.
-``0x08``   ``STATUS``          RO    0        ``[0]`` BUSY (work in flight), ``[1]`` BIST_RUNNING, ``[3:2]`` next window to decide
+``0x08``   ``STATUS``          RO    0        ``[0]`` BUSY (a window is being truncated or its decisions are not all taken), ``[1]`` BIST_RUNNING, ``[3:2]`` next window to decide
 ``0x0C``   ``EVENTS``          W1C   0        ``[0]`` FIRST_MISMATCH, ``[1]`` INDEX_MISMATCH, ``[2]`` WINDOW_LONG, ``[3]`` BIST_DROPPED, ``[4]`` SLOPE_STALL
 ``0x10``   ``CAPABILITY``      RO    --       ``[2:0]`` number of coders, ``[7:4]`` version (1)
 ``0x14``   ``STALL_CYCLES``    RW    0        cycles the slope unit held the coders, saturating. Any write clears it.
@@ -184,7 +184,7 @@ Address    Register            Type  Reset    Fields
 ``0x1C``   ``LAST_THRESHOLD``  RO    2048     ``[11:0]`` threshold of the last decided window
 =========  ==================  ====  =======  ===============================================================
 
-Other addresses read as zero and ignore writes. ``ITER_LIMIT`` is read once per window, when its truncation starts, so a write during a window's truncation applies from the next window on. Where a write and a hardware update meet in one cycle, the hardware wins for ``EVENTS`` (a bit set in that cycle stays set) and the write wins for ``STALL_CYCLES`` (the count of that cycle is lost).
+Other addresses read as zero and ignore writes. Bits outside a register's fields read as zero. ``ITER_LIMIT`` is read once per window, when its truncation starts, so a write during a window's truncation applies from the next window on. Where a write and a hardware update meet in one cycle, the hardware wins for ``EVENTS`` (a bit set in that cycle stays set) and the write wins for ``STALL_CYCLES`` (the count of that cycle is lost).
 
 TAP (south)
 -----------

@@ -264,7 +264,7 @@ Signal               From    Width  Meaning
 ``window_done``      engine  1      pulse after a window's last decision
 ``last_threshold``   engine  12     ``T`` of the last decided window, 2048 from reset
 ``next_window``      engine  2      the next window to decide
-``busy``             engine  1      a window is being truncated
+``busy``             engine  1      a window is being truncated or its decisions are not all taken
 ===================  ======  =====  ============================================================
 
 Reset and BIST
