@@ -22,6 +22,8 @@ Traffic comes from the cases in ``tests/cases``, which the block model writes (t
 
 The testbench frames windows itself, as the block must: code-blocks are numbered 0 up in each window, and a window closes at the close bit or at its 512th code-block. From that it knows the tag of every sub-stream it expects. Chunks may interleave freely, so the stream scoreboard follows each tag separately and checks every byte in order, the plane in the tag, the count rule (0 only with ``strm_last``), zeros in unused bytes and exactly one last chunk per sub-stream. A chunk for a tag that is not open, or any output while no work is in flight, is an error.
 
+A window is live from its first chunk to its last decision, and at most three windows may be live at once (the interface allows one waiting at the decision port, one queued and one in the coders). A chunk of a window taken while the window three places before it still has a decision to come is therefore an error.
+
 Every decision is compared in full with the model, in order. Some rules are also checked without the model, so that a fault shared by model and RTL still shows: index order within a window, the window number, one threshold per window between 1 and 2048, reserved bits at zero, no length without passes, nothing kept at weight 0, and kept lengths that sum to at most the window's budget.
 
 Window numbers run on from one case to the next until a core reset or a BIST run restarts them at 0, and the testbench shifts the model's window numbers to match. ``WINDOWS_DONE``, ``LAST_THRESHOLD`` and ``STATUS[3:2]`` are checked after each case from the decisions seen.
@@ -41,14 +43,15 @@ Run                  What it checks                                             
                      ``samples_per_cycle`` and ``codeblock_cycles``.
 ``truncation``       windows of 512, 1 and 4 code-blocks at ``ITER_LIMIT`` 11, then 512   R6, R7, window of 512 without a close
                      (closed by the count), 4 and 4. Prints ``truncation_cycles``.        bit, ``STALL_CYCLES`` write, window
-                     Checks no loss, ``STALL_CYCLES`` non-zero and cleared by a write,    announcements
+                     Checks no loss, ``STALL_CYCLES`` non-zero and cleared by a write,    announcements, three live windows
                      ``SLOPE_STALL`` and ``WINDOW_LONG`` set and cleared one at a time.
                      Then the window of one code-block is sent eight times with the
-                     budgets held back. Two windows fill the slope buffers, two wait
-                     in the coder, two fill the pool, and the fifth announcement waits
-                     for the first window's number, so the port must stop right after
-                     the first beat of the seventh window (the ingress buffer holds
-                     two beats). All eight decisions follow once the budgets come.
+                     budgets held back. Two windows fill the slope buffers and the
+                     result of the third waits in the coder. Three windows are then
+                     live, so the next two wait in the pool and the port must stop
+                     right after the second beat of the sixth window (the ingress
+                     buffer holds two beats). All eight decisions follow once the
+                     budgets come.
 ``bist``             MBIST through the TAP, status while running and after,               BIST time, R9 (datapath usable after)
                      ``STATUS.BIST_RUNNING``, registers kept, ``coef_ready`` and
                      ``bud_ready`` low for exactly 2,574 core clocks, a second MBIST
@@ -70,7 +73,12 @@ Run                  What it checks                                             
 ``backpressure``     random stalls of up to 1,500 cycles on ``strm_ready`` and 2,500 on   R4, R11, S3, no loss under stalls
                      ``dec_ready``, budgets up to 3,000 cycles late, gaps on
                      ``coef_valid``, and full-scale code-blocks (every magnitude 0x7FFF
-                     at planes 0 and 1) that overrun the stream port; ``ITER_LIMIT`` 4
+                     at planes 0 and 1) that overrun the stream port; ``ITER_LIMIT`` 4.   three live windows with ``dec_ready``
+                     Then a core reset with ``dec_ready`` held low and every budget       low
+                     offered at once, and windows of 4, 1, 1, 1 and 1 code-blocks of
+                     case ``truncation``. The fourth window may send no chunk before
+                     the first window's last decision has been taken, and everything
+                     must arrive once ``dec_ready`` is released.
 ``malformed``        ``coef_first`` moved and doubled, wrong and repeated indices,        R5, framing and event rules
                      weight 0, planes 0 and 15, equal planes on both lanes (equal
                      lengths), reserved bits set, budgets of 0 and of everything,
@@ -84,7 +92,13 @@ Run                  What it checks                                             
                      2,578th ``clk`` edge after ``rst_n`` (two stages each for the
                      reset and the start request, then the 2,574 clocks of the hold),
                      BIST passes, and the case offered from the release is coded
-                     after the run.
+                     after the run. Last, TCK stops low one cycle after the Update-IR     BIST with TCK stopped
+                     that loads MBIST and stays stopped for 6,000 core clocks.
+                     ``STATUS.BIST_RUNNING`` must fall, and the readies must be high
+                     again within 2,581 core clocks of Update-IR (half a TCK period
+                     to the request, up to three edges through its synchronizer, then
+                     the 2,574 clocks of the hold), low for exactly 2,574, and stay
+                     high while TCK is stopped. BIST passes once TCK runs again.
 ``bist_midtraffic``  MBIST loaded in the middle of a code-block and in the middle of a    R9
                      window's decisions: nothing of that work follows, ``BIST_DROPPED``
                      is set, BIST passes and a case codes correctly from window 0
@@ -97,6 +111,27 @@ Run                  What it checks                                             
 ===================  ===================================================================  ==========================================
 
 The ``extremes`` run takes its ready levels from ``+strm_ready_percent``, ``+strm_stall_permille``, ``+dec_ready_percent`` and ``+coef_gap_percent`` where given, which helps to narrow a failure down to one port.
+
+Runs at other coder counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off runs ``tb/runs.txt`` on the block as built, with two coders, and may not override a parameter. The runs that need four coders, or the high-rate cases, are listed in ``tb/runs_rates.txt`` instead, one a line with the coder count first. For a count other than the top's default, ``tb/run.sh`` builds the testbench from a copy of the RTL in its build folder whose top has that ``NUM_CODERS``, and it passes the count to the bench as ``+num_coders``.
+
+=========================  ======  ===================================================================
+Run                        Coders  What it checks
+=========================  ======  ===================================================================
+``rates``, ``rates_low``   4       64 code-blocks in two windows of 32 at 5 to 8 coded bits per sample
+                                   over both lanes, sent back to back with ``coef_valid`` high
+                                   throughout, both ready inputs high, every budget offered at once
+                                   and ``CTRL`` and ``ITER_LIMIT`` at their reset values. Every byte
+                                   and decision, the count registers, a longest round of at most 300
+                                   cycles and at least 13.65 samples per cycle (4 x 1024 / 300).
+``rates``, ``rates_high``  2       the same at 9 to 16 bits per sample, with at most 300 cycles a
+                                   round and at least 6.83 samples per cycle
+``backpressure``           4       the run of the sign-off list, with its ``dec_ready`` phase
+=========================  ======  ===================================================================
+
+The block specification gives a coder at most 300 cycles per code-block while the stream port keeps up, which it does up to about 8 coded bits per sample over both lanes at four coders and 17.5 at two. The realistic cases code near 2 bits per sample, far below those limits, and the two rate cases sit just below them. ``tb/rate_cases.py`` writes them from the block model into the build folder when a list names run ``rates``, in the format of ``tests/cases``. Each has 16 distinct code-blocks of the workload's kind, and each is sent at the pair of planes whose rate lies in the case's band and is nearest a target drawn in it. ``rates_low`` then codes at 5.2 to 7.6 bits per sample (mean 6.6) and ``rates_high`` at 10.3 to 15.1 (mean 13.1). The run takes the case from ``+case`` and its folder from ``+extra_cases``, and the figures are those of the workload.
 
 Extreme cases
 ~~~~~~~~~~~~~
@@ -122,7 +157,7 @@ The testbench cannot see inside the block, so each figure is taken at the ports 
 Running
 -------
 
-``tb/run.sh`` builds the testbench with the RTL and the SRAM models into ``build/tb``, runs every line of ``tb/runs.txt`` from the project root with ``+period_ns=6.4`` appended, and prints each run's last line, wall time and figures. It exits non-zero if any run lacks ``BENCH PASS``. The clock gate cell comes from the PDK's standard-cell models. The file list of the testbench is ``tb/files.txt``.
+``tb/run.sh`` builds the testbench with the RTL and the SRAM models into ``build/tb`` (``TB_BUILD`` moves it), runs every line of ``tb/runs.txt`` from the project root with ``+period_ns=6.4`` appended, and prints each run's last line, wall time and figures. It exits non-zero if any run lacks ``BENCH PASS``. ``--runs LIST`` takes another run list, such as ``tb/runs_rates.txt``, and ``--rtl FOLDER`` another copy of the RTL. The clock gate cell comes from the PDK's standard-cell models. The file list of the testbench is ``tb/files.txt``.
 
 The SRAM models in ``tb/models`` replace the PDK's models in every run. A run with ``+sram_fault=TEXT`` plants a stuck-at cell in every SRAM instance whose hierarchical name contains ``TEXT`` (escape characters and case ignored), at address ``+sram_fault_addr`` (default 90), bit ``+sram_fault_bit`` (default 3) and value ``+sram_fault_value`` (default 1). With ``+sram_fault_aggressor=ADDR`` the fault is a coupling fault instead: a write that takes bit ``+sram_fault_bit`` of the aggressor word from 0 to 1 also sets the same bit of the victim word at ``+sram_fault_addr`` to the fault value. Each model that takes the fault says so in the log.
 
@@ -140,6 +175,8 @@ Where the interface specification leaves room, the testbench takes these reading
 * ``EVENTS.BIST_DROPPED`` is checked only for runs that meet work in flight.
 * Outputs taken within 12 core clocks of the Update-IR that starts a BIST run still belong to ordinary traffic, because the start crosses from TCK into the core.
 * ``EVENTS.WINDOW_LONG`` is expected only for a 512th code-block without a close bit.
+* The interface states the limit of three live windows for ``dec_ready`` held low, and the block specification for the block in general, so the testbench checks it in every run, with late and held budgets too.
+* The 300 cycles of a coder are checked as the longest round seen at the ports. A round also holds its own start and the coders' stagger, so the check is stricter than the coder's own time by those few cycles.
 
 Results
 -------
@@ -174,6 +211,8 @@ The sign-off's mutants check draws 30 mutants of the whole design and 20 of its 
 The ``extremes`` run first failed on the RTL. Under ``strm_ready`` back-pressure the SigProp and MagRef sub-streams of lane 1 of one or two code-blocks lost or doubled a bit from some byte on. The refinement pass held the coefficient quads only six quads before the next line-pair overwrote the stripe in use, which is less than the latency of the hold itself. At two coders the existing ``backpressure`` run failed the same way. Both pass since the hold comes four quads after the pass's need.
 
 Every check was seen to fail once. Bad case files (a flipped stream byte, a wrong byte count, a flipped decision bit, a missing file), a wrong ``+fault_bank``, a run without a planted fault and a short watchdog each give ``BENCH FAIL``. So do RTL copies with one planted fault each: a wrong IDCODE, a wrong ``ITER_LIMIT`` reset value, a budget comparison with 300 bytes of slack (the budget sum check fires), ``tdo`` high outside the shift states, ``coef_ready`` high in reset, ``host_ack`` raised during the core reset, ``host_ack`` falling with ``host_req`` between clock edges, ``CTRL.ENABLE`` ignored, and ``coef_ready`` never rising after reset. A TAP that goes from Exit2-DR back to Pause-DR fails the Pause-DR scan, and a March C- with every element ascending fails ``bist_coupling`` while ``bist_fault`` still passes. Of the mutants of the sign-off, a read enable of pool bank B3 stuck on and a slope-table read select stuck on the Y buffer fail on the read-and-write check of the SRAM models, a core reset synchronizer that releases one cycle early fails the ready edge check, one bit of the leading-one chain of the distortion logarithm fails the threshold of an ``extremes`` window, and one bit of the U-VLC suffix fails the VLC bytes of the large-u code-block. The ready edge and BIST hold checks also failed against a top without the datapath's release stage (edge 3, 2,570 clocks).
+
+The checks of three live windows, of the coder time at high rates and of a BIST run with TCK stopped fail on the RTL of commit 88b3d4c. Run ``truncation`` reports "window 3 sent a chunk before the last decision of window 0 was taken (4 windows live)" and a port that took 6 code-blocks and 1 beat with the budgets held back, run ``backpressure`` gives the same chunk message in its ``dec_ready`` phase at two and at four coders, and run ``resets`` reports "with TCK stopped after Update-IR, coef_ready 0 and bud_ready 0 2581 core clocks after Update-IR". ``rates_low`` at four coders runs at 10.71 samples per cycle with rounds of up to 401 cycles, and ``rates_high`` at two at 5.20 with rounds of up to 408. Their other checks were each seen to fail on a bad input: a BIST controller that holds one cycle longer ("coef_ready was low for 2575 core clocks" in the TCK phase, as in run ``bist``), the budgets held back in the ``dec_ready`` phase ("no decision was offered while dec_ready was held low"), a core reset while TCK is stopped ("fell again after the run"), and run ``rates`` with a case made at ``ITER_LIMIT`` 4 or without ``+extra_cases``.
 
 Six bugs that the design reviews described are planted again, one at a time, by the sign-off's ``faults`` check (the patches are in ``tests/cases/faults``). On the RTL of commit b228cfb five fail the bench: the window number cleared from every ``strm_`` tag ("unexpected chunk: window 0") and the cleanup plane cleared from every tag ("tag plane 0, descriptor plane 7") in run ``workload``, crossbar reads that go on through a coder's hold in run ``workload`` (a wrong VLC byte of code-block 22), ``host_ack`` cleared by ``rst_n`` at once in run ``registers`` ("host_ack changed 14.26 ns after a host_clk rising edge"), and a BIST run that no longer holds the datapath in run ``bist`` (the readies low for 53 core clocks instead of 2,574). The sixth, ``host_ack`` left high through a core reset while ``host_req`` is held (review finding R10), passes the bench, because the bench's host drops ``host_req`` as soon as it sees the acknowledge, so no core reset ever finds the bridge acknowledging for more than one host clock. This is a weakness of the bench. The control unit test, whose host keeps ``host_req`` up for a few edges after the acknowledge, fails on it ("host_ack high at ..., 3 host edges into a core reset"), and the sign-off runs that test for this fault. A first choice for R10, the host side acknowledging without the core-up level, turned out to be no fault at the ports: the core reset clears the acknowledge and the core-up level at once, and both cross through two-stage synchronizers, so a synchronized acknowledge never arrives without the core-up level. It is not listed.
 

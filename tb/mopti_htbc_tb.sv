@@ -24,7 +24,8 @@ module mopti_htbc_tb;
   real  clk_period = 6.4;
   logic clk = 0;
   logic host_clk = 0;
-  logic tck = 0;
+  logic tck_free = 0;
+  logic tck;
 
   initial begin
     real value;
@@ -53,12 +54,23 @@ module mopti_htbc_tb;
   initial begin
     #(TCK_OFFSET_NS);
     forever begin
-      tck = 1;
+      tck_free = 1;
       #(TCK_PERIOD_NS / 2.0);
-      tck = 0;
+      tck_free = 0;
       #(TCK_PERIOD_NS / 2.0);
     end
   end
+
+  // TCK stops low from the falling edge after tck_stop is set and restarts
+  // with a whole high phase, as a test controller that halts its clock does
+  bit tck_stop = 0;
+  bit tck_gate = 1;
+
+  always @(negedge tck_free) begin
+    tck_gate = !tck_stop;
+  end
+
+  assign tck = tck_free && tck_gate;
 
   // Ports
   logic         rst_n = 1;
@@ -181,6 +193,7 @@ module mopti_htbc_tb;
   logic [31:0]  config_mem    [0:1];
 
   string case_name = "";
+  string case_root = "tests/cases/";
   int    block_count = 0;
   int    sequence_count = 0;
   int    budget_count = 0;
@@ -202,7 +215,7 @@ module mopti_htbc_tb;
     string folder;
     string files [6];
     int    position;
-    folder = {"tests/cases/", name, "/"};
+    folder = {case_root, name, "/"};
     files = '{"config.hex", "blocks.hex", "sequence.hex", "budgets.hex", "decisions.hex", "streams.hex"};
     foreach (files[i]) begin
       if (!file_exists({folder, files[i]})) begin
@@ -320,9 +333,15 @@ module mopti_htbc_tb;
   int          key_expected [KEYS];
   int          key_received [KEYS];
   logic [3:0]  key_plane [KEYS];
+  int          key_window [KEYS];
   int          open_keys = 0;
   longint      chunks_taken = 0;
   longint      bytes_taken = 0;
+
+  // A window is live from its first chunk to its last decision, and at most
+  // three may be live at once
+  localparam int LIVE_WINDOWS = 3;
+  int          live_window_reported = -1;
 
   // Decision scoreboard
   int          decisions_taken = 0;
@@ -394,6 +413,7 @@ module mopti_htbc_tb;
     decision_in_window = 0;
     window_length_sum = 0;
     windows_decided = 0;
+    live_window_reported = -1;
     window_offset = windows_since_reset % 4;
     for (int w = 0; w < MAX_WINDOWS; w++) begin
       window_closed[w] = 0;
@@ -469,6 +489,7 @@ module mopti_htbc_tb;
         key_expected[key] = int'(streams_mem[record][15:0]);
         key_received[key] = 0;
         key_plane[key] = plane;
+        key_window[key] = window;
         open_keys++;
       end
     end
@@ -540,6 +561,11 @@ module mopti_htbc_tb;
                              s_strm_tag[10:9], s_strm_tag[8:0], s_strm_tag[11], sub, s_strm_tag[18:15],
                              count, s_strm_last));
       return;
+    end
+    if (key_window[key] - decision_window >= LIVE_WINDOWS && key_window[key] > live_window_reported) begin
+      report_error($sformatf("window %0d sent a chunk before the last decision of window %0d was taken (%0d windows live)",
+                             key_window[key], key_window[key] - LIVE_WINDOWS, key_window[key] - decision_window + 1));
+      live_window_reported = key_window[key];
     end
     if (s_strm_tag[18:15] != key_plane[key]) begin
       report_error($sformatf("window %0d index %0d lane %0d: tag plane %0d, descriptor plane %0d",
@@ -1155,25 +1181,21 @@ module mopti_htbc_tb;
 
   localparam int WORKLOAD_SKIP_HALVES = 3;
 
-  task automatic run_workload();
+  // Steady state over whole rounds: the first beat of each half, once the pool is throttled
+  task automatic steady_rounds(output real rate, output longint longest, output bit valid);
     int     first;
     int     last;
     longint samples;
-    longint longest;
-    real    rate;
-    read_capability();
-    ready_always();
-    run_case("workload", 200000);
-
-    // Steady state over whole rounds: the first beat of each half, once the pool is throttled
     first = WORKLOAD_SKIP_HALVES;
     last = half_count - 2;
-    if (last - first < 4) begin
-      report_error($sformatf("workload too short for a steady-state figure (%0d halves)", half_count));
+    rate = 0.0;
+    longest = 0;
+    valid = last - first >= 4;
+    if (!valid) begin
+      report_error($sformatf("case %s too short for a steady-state figure (%0d halves)", case_name, half_count));
       return;
     end
     samples = 0;
-    longest = 0;
     for (int h = first; h < last; h++) begin
       samples += 1024 * half_slots[h];
       if (half_first_beat[h + 1] - half_first_beat[h] > longest) begin
@@ -1181,12 +1203,70 @@ module mopti_htbc_tb;
       end
     end
     rate = real'(samples) / real'(half_first_beat[last] - half_first_beat[first]);
+  endtask
+
+  task automatic run_workload();
+    longint longest;
+    real    rate;
+    bit     valid;
+    read_capability();
+    ready_always();
+    run_case("workload", 200000);
+
+    steady_rounds(rate, longest, valid);
+    if (!valid) return;
     $display("FIGURE samples_per_cycle %0.2f", rate);
     $display("FIGURE codeblock_cycles %0d", longest);
     note($sformatf("%0d chunks, %0d bytes, %0d decisions", chunks_taken, bytes_taken, decisions_taken));
 
     check_counts();
     check_events(expected_events(), 32'h0000_000F, "EVENTS after the workload");
+  endtask
+
+  // A coder finishes a code-block in at most 300 cycles while the stream port
+  // keeps up, which it does below about 8 coded bits per sample at four
+  // coders and 17.5 at two. Each round must then stay within that time.
+  localparam int CODER_MAX_CYCLES = 300;
+
+  task automatic run_rates();
+    string  name;
+    longint longest;
+    real    rate;
+    real    floor_rate;
+    bit     valid;
+    if (!$value$plusargs("case=%s", name) || !$value$plusargs("extra_cases=%s", case_root)) begin
+      report_error("run rates needs +case=NAME and +extra_cases=FOLDER");
+      return;
+    end
+    case_root = {case_root, "/"};
+    read_capability();
+    ready_always();
+
+    // CTRL and ITER_LIMIT keep their reset values
+    start_session(name);
+    if (case_iter_limit != 11) begin
+      report_error($sformatf("case %s was made at ITER_LIMIT %0d, not the reset value", name, case_iter_limit));
+    end
+    send_all();
+    wait_drained(200000);
+
+    steady_rounds(rate, longest, valid);
+    if (!valid) return;
+    floor_rate = real'(num_coders * 1024) / real'(CODER_MAX_CYCLES);
+    $display("FIGURE samples_per_cycle %0.2f", rate);
+    $display("FIGURE codeblock_cycles %0d", longest);
+    note($sformatf("%0d chunks, %0d bytes, %0d decisions", chunks_taken, bytes_taken, decisions_taken));
+    if (longest > CODER_MAX_CYCLES) begin
+      report_error($sformatf("case %s: a round of %0d coders took %0d cycles, more than %0d", name, num_coders,
+                             longest, CODER_MAX_CYCLES));
+    end
+    if (rate < floor_rate) begin
+      report_error($sformatf("case %s: %0.2f samples per cycle at %0d coders, less than %0.2f", name, rate,
+                             num_coders, floor_rate));
+    end
+
+    check_counts();
+    check_events(expected_events(), 32'h0000_000F, {"EVENTS after case ", name});
   endtask
 
   localparam int TRUNCATION_FIGURE_WINDOWS = 3;
@@ -1241,48 +1321,60 @@ module mopti_htbc_tb;
     single_block_windows();
   endtask
 
-  // Replaces the session's traffic with copies of one window of the loaded
-  // case. Each copy expects the window's own decisions under its own number.
-  task automatic repeat_window(input int window, input int copies);
-    int          first;
-    int          size;
+  // Replaces the session's traffic with whole windows of the loaded case, in
+  // the order given. Each window keeps its own decisions and budget, under the
+  // window number it now has.
+  task automatic compose_windows(input int order []);
+    int          first [MAX_WINDOWS];
+    int          size [MAX_WINDOWS];
+    logic [31:0] budget [MAX_WINDOWS];
     logic [63:0] sent [MAX_SEQUENCE];
     logic [63:0] decided [MAX_SEQUENCE];
-    logic [31:0] budget;
-    first = 0;
-    for (int w = 0; w < window; w++) begin
-      first += window_size_hint(w);
+    int          position;
+    position = 0;
+    for (int w = 0; w < budget_count; w++) begin
+      first[w] = position;
+      size[w] = window_size_hint(w);
+      budget[w] = budgets_mem[1 + w];
+      position += size[w];
     end
-    size = window_size_hint(window);
-    budget = budgets_mem[1 + window];
-    for (int i = 0; i < size; i++) begin
-      sent[i] = sequence_mem[1 + first + i];
-      decided[i] = decisions_mem[1 + first + i];
+    for (int k = 0; k < sequence_count; k++) begin
+      sent[k] = sequence_mem[1 + k];
+      decided[k] = decisions_mem[1 + k];
     end
-    for (int copy = 0; copy < copies; copy++) begin
-      for (int i = 0; i < size; i++) begin
-        sequence_mem[1 + copy * size + i] = sent[i];
-        decisions_mem[1 + copy * size + i] = decided[i];
-        decisions_mem[1 + copy * size + i][10:9] = 2'(copy);
+
+    position = 0;
+    foreach (order[copy]) begin
+      for (int i = 0; i < size[order[copy]]; i++) begin
+        sequence_mem[1 + position] = sent[first[order[copy]] + i];
+        decisions_mem[1 + position] = decided[first[order[copy]] + i];
+        decisions_mem[1 + position][10:9] = 2'(copy);
+        position++;
       end
-      budgets_mem[1 + copy] = budget;
+      budgets_mem[1 + copy] = budget[order[copy]];
     end
-    sequence_count = copies * size;
-    decision_count = copies * size;
-    budget_count = copies;
+    sequence_count = position;
+    decision_count = position;
+    budget_count = order.size();
+  endtask
+
+  task automatic repeat_window(input int window, input int copies);
+    int order [];
+    order = new[copies];
+    foreach (order[copy]) order[copy] = window;
+    compose_windows(order);
   endtask
 
   localparam int PORT_QUIET_CYCLES = 1000;
 
   // Eight windows of the one code-block of window 1, with the budgets held
-  // back. Windows 0 and 1 fill the two slope buffers, the result of window 2
-  // waits in the coder's result register, window 3 stays in the coder, and
-  // windows 4 and 5 fill the two halves of the pool. Window 4 has the number
-  // of window 0, so its announcement waits and the last beat of window 5 is
-  // held back. The two-entry ingress buffer takes that beat and the first one
-  // of window 6, and the port stops there until the first budget comes.
-  localparam int HELD_BLOCKS = 6;
-  localparam int HELD_BEATS = 1;
+  // back. Windows 0 and 1 fill the two slope buffers and the result of window
+  // 2 waits in the coder's result register. Three windows are then live, so
+  // window 3 waits in one half of the pool and window 4 fills the other. The
+  // two-entry ingress buffer takes the first two beats of window 5, and the
+  // port stops there until the first budget comes.
+  localparam int HELD_BLOCKS = 5;
+  localparam int HELD_BEATS = 2;
 
   task automatic single_block_windows();
     int progress;
@@ -1693,6 +1785,50 @@ module mopti_htbc_tb;
     run_case("backpressure", 400000);
     ready_always();
     check_counts();
+
+    decisions_held_from_reset();
+  endtask
+
+  // From a core reset with dec_ready held low and every budget offered at
+  // once: a window of 4 code-blocks, then four of one. Window 0 waits at the
+  // decision port, window 1 in the other slope buffer and window 2 in the
+  // coders, so window 3 may send nothing until window 0's last decision has
+  // been taken.
+  task automatic decisions_held_from_reset();
+    int     progress;
+    int     quiet;
+    bit     offered;
+    longint chunks_before;
+    dec_hold = 1;
+    pulse_core_reset(RESET_MIN_NS);
+    start_session("truncation");
+    compose_windows('{2, 1, 1, 1, 1});
+    set_iter_limit();
+    chunks_before = chunks_taken;
+    send_all();
+
+    progress = -1;
+    quiet = 0;
+    offered = 0;
+    while (quiet < PORT_QUIET_CYCLES) begin
+      @(negedge clk);
+      offered |= dec_valid === 1'b1;
+      if (send_next * 64 + beat + int'(chunks_taken - chunks_before) != progress) begin
+        progress = send_next * 64 + beat + int'(chunks_taken - chunks_before);
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+    note($sformatf("with dec_ready low, %0d code-blocks and %0d chunks taken before the ports stopped", send_next,
+                   chunks_taken - chunks_before));
+    if (!offered) begin
+      report_error("no decision was offered while dec_ready was held low");
+    end
+
+    dec_hold = 0;
+    wait_drained(30000);
+    check_counts();
   endtask
 
   task automatic run_malformed();
@@ -1928,6 +2064,69 @@ module mopti_htbc_tb;
 
     // MBIST loaded while the core reset is applied
     bist_start_pending_in_reset();
+
+    // MBIST loaded, then TCK stopped
+    bist_with_tck_stopped();
+  endtask
+
+  // TCK stops low one TCK cycle after the Update-IR that loads MBIST and stays
+  // stopped for more than twice the run. The run must end and free the
+  // datapath without another TCK edge, since the TAP keeps its state with TCK
+  // stopped. The start request rises on the next rising TCK edge, half a TCK
+  // period after Update-IR, and leaves its two-stage synchronizer within three
+  // core clocks of that edge, so the readies must be high again by the end of
+  // the hold that follows.
+  localparam int TCK_STOP_CYCLES = 6000;
+
+  task automatic bist_with_tck_stopped();
+    bist_status_t status;
+    longint       update_cycle;
+    longint       deadline;
+    bit           released;
+    bit           fell_again;
+    tap.load_ir(IR_MBIST);
+    update_cycle = cycle_at(tap.update_ir_time);
+    tap.idle(1);
+    tck_stop = 1;
+    deadline = update_cycle + longint'($ceil(TCK_PERIOD_NS / 2.0 / clk_period)) + 3 + BIST_HOLD_CYCLES;
+
+    core_cycles(300);
+    host.expect_register(REG_STATUS, 32'h2, 32'h2, "STATUS.BIST_RUNNING with TCK stopped");
+    while (cycle < deadline) @(negedge clk);
+    released = coef_ready === 1'b1 && bud_ready === 1'b1;
+    if (!released) begin
+      report_error($sformatf("with TCK stopped after Update-IR, coef_ready %b and bud_ready %b %0d core clocks after Update-IR, expected both high by then",
+                             coef_ready, bud_ready, cycle - update_cycle));
+    end else begin
+      note($sformatf("with TCK stopped, the readies rose %0d core clocks after Update-IR",
+                     coef_ready_fall + coef_ready_low - update_cycle));
+      if (coef_ready_low != BIST_HOLD_CYCLES || bud_ready_low != BIST_HOLD_CYCLES) begin
+        report_error($sformatf("with TCK stopped, coef_ready was low for %0d core clocks and bud_ready for %0d, expected %0d",
+                               coef_ready_low, bud_ready_low, BIST_HOLD_CYCLES));
+      end
+    end
+    host.expect_register(REG_STATUS, 32'h0, 32'h2, "STATUS.BIST_RUNNING after the run with TCK stopped");
+
+    fell_again = 0;
+    while (cycle < update_cycle + TCK_STOP_CYCLES) begin
+      @(negedge clk);
+      #0.001;
+      if (released && !fell_again && (coef_ready !== 1'b1 || bud_ready !== 1'b1)) begin
+        report_error("with TCK stopped, coef_ready or bud_ready fell again after the run");
+        fell_again = 1;
+      end
+    end
+
+    // TCK runs again; the run's status and a case after it
+    tck_stop = 0;
+    windows_since_reset = 0;
+    decided_since_reset = 0;
+    tap.idle(4);
+    read_bist_status(status);
+    check_bist_pass(status, "memory BIST with TCK stopped after Update-IR");
+    tap.load_ir(IR_IDCODE);
+    run_case("short", 30000);
+    check_counts();
   endtask
 
   // rst_n falls in the core clock after Update-IR, before the start request can
@@ -2137,6 +2336,7 @@ module mopti_htbc_tb;
       "resets":          run_resets();
       "bist_midtraffic": run_bist_midtraffic();
       "extremes":        run_extremes();
+      "rates":           run_rates();
       default: report_error($sformatf("unknown run %s", test));
     endcase
     core_cycles(20);
