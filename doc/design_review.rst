@@ -225,7 +225,7 @@ The build at two coders, the release stages of the datapath reset and the earlie
    * - D4
      - A BIST start pending through a core reset raises ``dp_hold`` a few cycles after the datapath leaves reset, so the budget port can take one budget that the BIST run then drops, and every later window is truncated against the next one.
      - medium
-     - The synchronized start request holds the datapath as well as the run flag does, so after a core reset with a start pending the readies stay low into the run.
+     - The start request holds the datapath from the edge at which it leaves its synchronizer until the controller's run state takes over, so after a core reset with a start pending the readies stay low into the run.
      - bench run ``resets`` (a core reset right after the MBIST Update-IR, with budgets and coefficients offered from its end: readies first rise on ``clk`` edge 2,578, the BIST passes and the case codes after the run; on the earlier RTL the readies rose on edge 5)
      - fixed
    * - D5
@@ -322,9 +322,9 @@ Two cases came from reading the synthesis warnings about registers whose reset c
      - Covered by
      - Status
    * - F1
-     - ``datapath_rst_n`` is a gate of the core reset's second stage, the two ``dp_hold`` flops and ``test_mode``. If a ``clk`` edge could make it pulse low, every datapath flop would be reset in the middle of work.
+     - ``datapath_rst_n`` is a gate of the core reset's second stage, the three ``dp_hold`` flops and ``test_mode``. If a ``clk`` edge could make it pulse low, every datapath flop would be reset in the middle of work.
      - high
-     - None needed: outside test mode it is high only while all three of its ``clk`` inputs stay put across the edge, so no such pulse can form, and its only possible pulse releases it for a moment while the datapath is held, which reaches only the first stages of the release synchronizers (block specification, Control and test, Wrappers). Its release is timed as a recovery path.
+     - None needed: an asserting pulse would need ``dp_hold`` low on both sides of an edge with an input changing at it, and of its flops only the start pulse's two could then change, one at a time, with the one that stays holding the term at 0. Its only possible pulses release it for a moment while the datapath is held, which reaches only the stages of the release synchronizers (block specification, Control and test, Wrappers). Its release is timed as a recovery path.
      - reasoning in the block specification; sign-off ``slack`` (recovery from the run flag to the four first stages)
      - pass on 016: 3.96 ns of recovery slack in ``func`` at the slow corner
    * - F2

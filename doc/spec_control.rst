@@ -22,9 +22,11 @@ The top has one ``reset_sync`` per domain (``core_rst_n``, ``host_side_rst_n`` a
 
     datapath_rst_n = core_rst_n and (test_mode or not dp_hold)
 
-``dp_hold`` is the OR of the BIST controller's run flag and its synchronized start request, both flops. ``datapath_rst_n`` does not reach the datapath flops directly. It feeds ``NUM_CODERS`` + 2 more ``reset_sync`` instances (four in the two-coder build), one for each coder (``g_coder_reset[k]``), one for the coefficient side (ingress, distributor, pool and crossbar) and one for the rate side (slope unit, slope table, budget ingress, truncation engine and stream egress). Each of these asserts at once and releases two ``clk`` edges later, close to its own flops, so that the release only has to cross one coder or one side within a period. The layout builds a balanced buffer tree on each of their outputs. The datapath therefore leaves reset two cycles after ``core_rst_n`` and two cycles after ``dp_hold`` falls, which only lengthens the idle time around a BIST run. In test mode every bypass passes its pin, so the reset pin alone drives the datapath reset, because ``dp_hold`` is then just another scan flop. The register file, the core side of the register port and the BIST controller use ``core_rst_n``, so a BIST run leaves the registers alone.
+``dp_hold`` comes from the BIST controller and is high from the edge at which the start request leaves its synchronizer until the run ends (see Memory BIST). ``datapath_rst_n`` does not reach the datapath flops directly. It feeds ``NUM_CODERS`` + 2 more ``reset_sync`` instances (four in the two-coder build), one for each coder (``g_coder_reset[k]``), one for the coefficient side (ingress, distributor, pool and crossbar) and one for the rate side (slope unit, slope table, budget ingress, truncation engine and stream egress). Each of these asserts at once and releases two ``clk`` edges later, close to its own flops, so that the release only has to cross one coder or one side within a period. The layout builds a balanced buffer tree on each of their outputs. The datapath therefore leaves reset two cycles after ``core_rst_n`` and two cycles after ``dp_hold`` falls, which only lengthens the idle time around a BIST run. In test mode every bypass passes its pin, so the reset pin alone drives the datapath reset, because the flops behind ``dp_hold`` are then scan flops like any other. The register file, the core side of the register port and the BIST controller use ``core_rst_n``, so a BIST run leaves the registers alone.
 
-``datapath_rst_n`` is a gate of flops, so its glitches are bounded here. Outside test mode it is high only while ``core_rst_n`` is high and both flops of ``dp_hold`` are low. A pulse that asserts it would need it high on both sides of a ``clk`` edge with an input changing at that edge; but ``core_rst_n`` falls only asynchronously, and both ``dp_hold`` flops are low on both sides, and a flop changes at most once an edge, so no input of the gate changes, whatever gates synthesis builds. The only pulse that can occur releases it: where one ``dp_hold`` flop rises at the edge at which the other falls, ``dp_hold`` may dip for a moment, and ``datapath_rst_n`` may rise as long while the datapath is held. That pulse starts after the edge and ends well before the next one. It reaches only the two stages of the four datapath ``reset_sync`` instances, the datapath flops see only their outputs, and a first stage that the pulse catches in its removal time is cleared again when the pulse ends, a period before the second stage samples it. In test mode ``test_mode`` holds the gate's OR input high, so changes of the ``dp_hold`` scan flops in shift and capture do not reach it, and the reset pin alone drives it. The release of ``datapath_rst_n`` at those stages is timed as a recovery path from the ``dp_hold`` flops. (the sign-off's timing of ``func`` at the slow corner on layout 016 gives it 3.96 ns of recovery slack at each of the four first stages, from the run flag). ``test_mode`` itself comes from ``tck``, and every ``reset_sync`` output switches with it between its second stage and its pin. Outside reset both are high. The bypass is the kit's mux cell, whose inner node can only be pulled up through a data input's transistor, so with both inputs high it gives no pulse while its select changes (a transistor-level transient shows a dip of 0.7% of the supply at most, design review finding F2). ``test_mode`` changes only when SCAN is loaded or left, or by a TAP reset during SCAN. Functional state is still not kept across SCAN (see the Scan section of the interface), and every reset is applied after it.
+``datapath_rst_n`` is a gate of flops, so its glitches are bounded here. ``dp_hold`` is ``active_q or (start_sync and not start_seen_q)``, three flops of the BIST controller on the free clock. Outside test mode ``datapath_rst_n`` is high only while ``core_rst_n`` is high and ``dp_hold`` is low. A pulse that asserts it would need it high on both sides of a ``clk`` edge with an input changing at that edge. ``core_rst_n`` falls only asynchronously, and ``active_q`` is low on both sides, since a flop changes at most once an edge. Of the other two flops only one can change at such an edge, because ``start_seen_q`` copies ``start_sync`` one edge later and the TAP holds its request for at least a TCK period, several ``clk`` periods: either ``start_sync`` falls while ``start_seen_q`` stays high, or ``start_seen_q`` falls while ``start_sync`` stays low. The flop that stays holds the AND term at 0. Synthesis builds that term as one two-input cell on the two flops (a ``nand2b``, which a ``nand2`` joins with the inverted ``active_q``), so each flop reaches ``dp_hold`` along a single path, and a change that the other input masks cannot pass.
+
+The pulses that can occur release ``datapath_rst_n`` while the datapath is held, and there are two kinds. Where one term of ``dp_hold`` rises at the edge at which the other falls, ``dp_hold`` may dip for a moment. This happens one edge after the request leaves its synchronizer, when ``active_q`` takes over from the start pulse, and when a new request leaves its synchronizer at the edge that ends a run. That pulse starts after the edge and ends well before the next one. It reaches only the two stages of the four datapath ``reset_sync`` instances, the datapath flops see only their outputs, and a first stage that the pulse catches in its removal time is cleared again when the pulse ends, a period before the second stage samples it. The second kind follows a core reset that ends with the start request still raised. The request leaves its synchronizer on the second edge after the reset, the same edge at which the datapath's reset stages release, so their outputs may rise and fall again just after that edge. Their release is timed as removal at the datapath flops, so no flop takes that edge as a release, and the reset is asserted again well before the next edge. The datapath flops therefore keep their reset state from the core reset into the run. In test mode ``test_mode`` holds the gate's OR input high, so changes of the ``dp_hold`` scan flops in shift and capture do not reach it, and the reset pin alone drives it. The release of ``datapath_rst_n`` at those stages is timed as a recovery path from the ``dp_hold`` flops (on layout 016, whose hold came from the run flag and the synchronized request, the sign-off's timing of ``func`` at the slow corner gave it 3.96 ns of recovery slack at each of the four first stages). ``test_mode`` itself comes from ``tck``, and every ``reset_sync`` output switches with it between its second stage and its pin. Outside reset both are high. The bypass is the kit's mux cell, whose inner node can only be pulled up through a data input's transistor, so with both inputs high it gives no pulse while its select changes (a transistor-level transient shows a dip of 0.7% of the supply at most, design review finding F2). ``test_mode`` changes only when SCAN is loaded or left, or by a TAP reset during SCAN. Functional state is still not kept across SCAN (see the Scan section of the interface), and every reset is applied after it.
 
 Each coder runs on a clock of its own, ``coder_clk[k]``, from a ``cg_gate`` at the top (``g_coder[k].u_clock_gate``) whose enable is
 
@@ -32,7 +34,7 @@ Each coder runs on a clock of its own, ``coder_clk[k]``, from a ``cg_gate`` at t
 
     coder_clock_enable = not dp_hold
 
-A BIST run holds the coders in reset anyway, so their clocks stop for the run: the two coders hold 32,072 of the block's 36,984 flops, and their clock pins and clock tree were nearly half of the BIST load on the supply (about 200 mW of 451 mW at the fast corner after the clock tree of layout 012e, run 013). The gate closes on the clock after ``dp_hold`` rises, when the asserted reset has already cleared the coder, and opens on the first clock after ``dp_hold`` falls, two clocks before the coder's reset stage releases, so every coder flop sees clock edges in reset before its first active edge. ``scan_en`` opens the gate on its test-enable pin for shift. In capture the gate follows ``dp_hold``, whose two flops are loaded by scan like any other, so a pattern opens or closes it. ``test_mode`` stays out of the enable, because it comes from ``tck``, and a change of it in the middle of a run would reach the gate's latch at any point of the ``clk`` cycle. Outside a BIST run, and whenever ``dp_hold`` is low, the coders' clocks run on every edge, and nothing at the ports or registers differs from a free-running clock. The rest of the datapath, the register file, the register port's core side and the SRAMs that the run tests keep the free clock, and the BIST controller keeps its own gate (see Memory BIST).
+A BIST run holds the coders in reset anyway, so their clocks stop for the run: the two coders hold 32,072 of the block's 36,984 flops, and their clock pins and clock tree were nearly half of the BIST load on the supply (about 200 mW of 451 mW at the fast corner after the clock tree of layout 012e, run 013). The gate closes on the clock after ``dp_hold`` rises, when the asserted reset has already cleared the coder, and opens on the first clock after ``dp_hold`` falls, two clocks before the coder's reset stage releases, so every coder flop sees clock edges in reset before its first active edge. ``scan_en`` opens the gate on its test-enable pin for shift. In capture the gate follows ``dp_hold``, whose three flops are loaded by scan like any other, so a pattern opens or closes it. ``test_mode`` stays out of the enable, because it comes from ``tck``, and a change of it in the middle of a run would reach the gate's latch at any point of the ``clk`` cycle. Outside a BIST run, and whenever ``dp_hold`` is low, the coders' clocks run on every edge, and nothing at the ports or registers differs from a free-running clock. The rest of the datapath, the register file, the register port's core side and the SRAMs that the run tests keep the free clock, and the BIST controller keeps its own gate (see Memory BIST).
 
 Register port
 -------------
@@ -140,7 +142,7 @@ close      2       1             no operation before ``bist_en`` falls
 exit       4       0             the last compares land, then done, ``dp_hold`` low
 =========  ======  ============  ===========================================================
 
-``dp_hold`` is high for 2,571 cycles, from the synchronized start request, which holds the datapath two cycles before the run flag does, and a run takes 2,571 core clocks from the synchronized start request to ``done``. Because the start request counts, a request still raised when a core reset ends holds the datapath from that reset's end into the run it starts, so the budget port cannot take a budget that the run would then drop. The SRAM datasheet asks for both ports to be idle for at least one cycle before and after ``A_BIST_EN`` changes. At every bank the functional port is idle from the enter phase on, because the datapath is in reset, and it stays idle for at least two cycles after ``bist_en`` has fallen, because the datapath leaves reset only two cycles after the end of the exit phase. The BIST port is idle in the open and close phases. A core reset clears ``bist_en`` and every other BIST control at once, and the datapath is then in reset too, so no port is active around that change.
+``dp_hold`` is the OR of the active flag and the start pulse. The active flag (``active_q``) rises one cycle after the start request leaves its synchronizer, opens the controller's clock gate and falls with the last exit cycle. The start pulse is the synchronized request while the acknowledge flop (``start_seen_q``) is still low, and it covers the cycle before the active flag rises. ``dp_hold`` is therefore high for 2,571 cycles, from the edge at which the request leaves its synchronizer, and a run takes 2,571 core clocks from that edge to ``done``. The hold follows the controller alone and ends with the run whatever TCK does. The request itself is no term of it, because the TAP lowers the request only on a TCK edge after it has seen the acknowledge, and TCK may stop after Update-IR for any time. Because the start pulse counts, a request still raised when a core reset ends holds the datapath from that reset's end into the run it starts (see Wrappers), so the budget port cannot take a budget that the run would then drop. The SRAM datasheet asks for both ports to be idle for at least one cycle before and after ``A_BIST_EN`` changes. At every bank the functional port is idle from the enter phase on, because the datapath is in reset, and it stays idle for at least two cycles after ``bist_en`` has fallen, because the datapath leaves reset only two cycles after the end of the exit phase. The BIST port is idle in the open and close phases. A core reset clears ``bist_en`` and every other BIST control at once, and the datapath is then in reset too, so no port is active around that change.
 
 The sequencer's operation goes through two broadcast stages. The first is shared, and the second is one register set per bank (``mbist_bank``), placed next to its SRAM. The wrapper registers ``A_DOUT``, so the read data of an operation that the sequencer issues in cycle ``c`` is seen at the bank in cycle ``c + 4``. A shared four-stage pipeline carries the compare enable and the expected value to that cycle. Each bank compares its read word against all zeros or all ones in its own compare register and folds the result into a sticky fail bit, which is cleared at the start of every run. At the end of the run the twenty fail bits become the fail map, their OR the fail bit and the lowest-numbered failing bank the first failing bank. All banks are tested in parallel, so lowest-numbered is the only order that can be defined.
 
@@ -155,7 +157,7 @@ Banks      SRAMs
 
 Only the start handshake and the clock-gate enable run on the free clock. The enable flop rises with the start and falls with the last exit cycle, and everything else in the controller, the per-bank stages included, runs behind one ``cg_gate``. Between runs that part of the controller sees no clock edge.
 
-Every run also gives a one-cycle ``dropped`` pulse at its start, which sets ``EVENTS.BIST_DROPPED`` whether or not work was in flight. A core reset abandons a run and clears its status. A TAP reset leaves a run going, but the next MBIST instruction after the run has ended starts a new run, so the status of a run that outlived a TAP reset can only be read by loading MBIST again before the run ends. The start request stays high until the TAP sees the acknowledge, two to three TCK cycles after Update-IR. A core reset in that window finds the request still pending when the core leaves reset, and the run then starts after the reset.
+Every run also gives a one-cycle ``dropped`` pulse at its start, which sets ``EVENTS.BIST_DROPPED`` whether or not work was in flight. A core reset abandons a run and clears its status. A TAP reset leaves a run going, but the next MBIST instruction after the run has ended starts a new run, so the status of a run that outlived a TAP reset can only be read by loading MBIST again before the run ends. The start request stays high until the TAP sees the acknowledge, two to three TCK cycles after Update-IR, or for as long as TCK stays stopped. A core reset in that time finds the request still pending when the core leaves reset, and the run then starts after the reset.
 
 Module ports
 ------------
@@ -210,10 +212,13 @@ Testbench           Checks
                     reads on all banks whenever the datapath is out of reset. A passing run, a stuck bit in bank 13,
                     a single corrupted read in banks 6 (the last read of the run) and 17 (the first), one r1 read
                     in bank 0, the idle rule around each ``bist_en`` change, the closed clock gate between runs, a
-                    core reset and a TAP reset in mid-run
+                    core reset and a TAP reset in mid-run, and TCK stopped one cycle after Update-IR (a hold of
+                    2,571 cycles, none while TCK stays stopped, one run)
 ``tb_top``          The top with all units: registers, IDCODE, a BIST run started in mid-traffic (ports held, idle
                     rule at all twenty banks, pass, ``EVENTS.BIST_DROPPED``, registers kept, traffic resuming with
-                    window 0), and SCAN raising ``test_mode``
+                    window 0), a BIST run with TCK stopped after Update-IR (readies back within 8 clocks of its
+                    end and high while TCK stays stopped), a core reset with that request still raised (readies low
+                    through the run it starts), and SCAN raising ``test_mode``
 ==================  ============================================================================================
 
 The single corrupted reads pin the compare alignment to the exact cycle. A compare one cycle early fails all runs, and one cycle late misses those faults.

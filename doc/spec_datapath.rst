@@ -134,6 +134,8 @@ Coefficient crossbar
 
 The crossbar drains the halves in the order they were filled. A round starts when the next half is full, every coder shows ``coder_idle``, and no read of the previous round is still in flight. At the start the crossbar loads each used coder's descriptor into its output registers and pulses ``block_start`` for the coders that have a slot in the half. Coder ``c`` gets slot ``c``, with ``block_index`` equal to the number of slot 0 plus ``c``. The descriptor stays unchanged until that coder's next ``block_start``.
 
+The first round of a window, the one whose slot 0 holds code-block 0, also needs fewer than three live windows. The crossbar counts a window from its first round to the ``window_done`` pulse that the truncation engine gives after the window's last decision, in a two-bit counter that the datapath reset clears. ``coder_idle`` alone is not enough, because a coder is idle again once its result register has taken the finished block, and that result may still wait for a slope buffer that an older window holds. With ``dec_ready`` low, windows of 4, 1, 1, 1 and 1 code-blocks would otherwise reach four live windows, the fourth coded behind the third's waiting result. Later rounds of a window start as before. The count holds a round back only while three windows are live, which needs the oldest window's decisions to wait (``dec_ready`` low or a late budget) or windows shorter than the block specification asks for full rate, so it costs nothing at full rate.
+
 The round is counted in steps ``t``, from 0 to ``S + 254`` for a half of ``S`` slots. At step ``t`` coder ``c`` reads quad ``t - c``, when that is 0 to 255, from bank ``(t - c) mod 4`` at address ``64c + (t - c)/4``. The four reads of a step therefore go to four different banks. The first steps at ``NUM_CODERS`` = 4 are:
 
 ======  ==============  ==============  ==============  ==============
@@ -186,9 +188,10 @@ Port                Dir   Width  Meaning
 ``quad_data``       out   64N    registered, coder ``c`` at ``[64c+63:64c]``
 ``coder_hold``      in    N
 ``coder_idle``      in    N
+``window_done``     in    1      pulse after a window's last decision, from the engine
 ==================  ====  =====  ====================================================
 
-``coder_idle`` feeds the start decision, which loads the descriptor registers in the same cycle, and ``coder_hold`` feeds the step counter and the pool addresses. Both should come from flops in the coders. An assertion checks that ``block_start`` only reaches an idle coder.
+``coder_idle`` feeds the start decision, which loads the descriptor registers in the same cycle, and ``coder_hold`` feeds the step counter and the pool addresses. Both should come from flops in the coders. ``window_done`` comes from a flop in the engine and feeds only the window count. Assertions check that ``block_start`` only reaches an idle coder and that ``window_done`` never comes with the count at 0.
 
 Stream egress
 ~~~~~~~~~~~~~
@@ -230,4 +233,4 @@ The long paths of the datapath all end in registers next to their loads. The poo
 Unit tests
 ~~~~~~~~~~
 
-The unit benches are in ``tests/unit/datapath`` and run under Verilator with the PDK's SRAM models, through ``run.sh``. The pool path bench drives ingress, distributor, pool and crossbar with random gaps on the west port, random ``coder_hold``, random ``win_ready`` and spells of ``enable`` low. Behavioural coders check that each one receives exactly the 256 quads of its code-block, in order, with the right descriptor held to the end, and no more than three quads after a hold. The windows are 1, 3, 4, 5, 512, 2, 512 (without ``close``), 7, 1, 1 and 6 code-blocks long, with one wrong index and two wrong ``coef_first`` beats, at ``NUM_CODERS`` 2, 3 and 4. The egress bench checks that every chunk arrives once and in order under random ``strm_ready``, that the port runs at one chunk per cycle when every source requests, and that no source waits more than one turn. Each bench is run once with a deliberately wrong expectation and must fail.
+The unit benches are in ``tests/unit/datapath`` and run under Verilator with the PDK's SRAM models, through ``run.sh``. The pool path bench drives ingress, distributor, pool and crossbar with random gaps on the west port, random ``coder_hold``, random ``win_ready``, spells of ``enable`` low, and a ``window_done`` pulse for each window up to about 3,000 cycles after its last code-block is done. Behavioural coders check that each one receives exactly the 256 quads of its code-block, in order, with the right descriptor held to the end, and no more than three quads after a hold. The bench also checks that at most three windows are live, from the first round to ``window_done``, and that the count does reach three. The windows are 1, 3, 4, 5, 512, 2, 512 (without ``close``), 7, 1, 1 and 6 code-blocks long, with one wrong index and two wrong ``coef_first`` beats, at ``NUM_CODERS`` 2, 3 and 4. The egress bench checks that every chunk arrives once and in order under random ``strm_ready``, that the port runs at one chunk per cycle when every source requests, and that no source waits more than one turn. Each bench is run once with a deliberately wrong expectation and must fail.

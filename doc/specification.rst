@@ -42,7 +42,7 @@ The sizing parameter is ``NUM_CODERS`` (default 2, range 2 to 4). The block is b
 Windows and halves
 ~~~~~~~~~~~~~~~~~~
 
-The code-block that closes a window also closes its half, so the next window starts in slot 0 of the other half and a half never holds two windows. A window of one code-block therefore uses one round of the coders by itself. Windows are numbered 0 to 3 in turn from reset, and the number travels with every code-block into its stream tags and its decision. Up to three windows can be live at once (one in truncation, one waiting for it and one in the coders), so two bits tell them apart.
+The code-block that closes a window also closes its half, so the next window starts in slot 0 of the other half and a half never holds two windows. A window of one code-block therefore uses one round of the coders by itself. Windows are numbered 0 to 3 in turn from reset, and the number travels with every code-block into its stream tags and its decision. Up to three windows can be live at once (one in truncation, one waiting for it and one in the coders), so two bits tell them apart. The coefficient crossbar keeps to that bound: it counts the windows from their first round to their last decision, and the first round of a fourth window waits.
 
 Stalls in the crossbar
 ~~~~~~~~~~~~~~~~~~~~~~

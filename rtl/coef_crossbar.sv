@@ -3,7 +3,8 @@
 // (t - c) mod 4, so the reads of one step always hit different banks. The OR of
 // the coders' holds stops the step counter, and each read carries its own advance
 // bit down the four-cycle read pipeline, so a stall never hands one coder's word
-// to another. The half goes back to the distributor after its last read.
+// to another. The half goes back to the distributor after its last read. We also
+// count the live windows, and the first round of a fourth one waits.
 module coef_crossbar #(
   parameter int NUM_CODERS = 4
 ) (
@@ -32,7 +33,8 @@ module coef_crossbar #(
   output logic [NUM_CODERS-1:0]    quad_advance,
   output logic [64*NUM_CODERS-1:0] quad_data,
   input  logic [NUM_CODERS-1:0]    coder_hold,
-  input  logic [NUM_CODERS-1:0]    coder_idle
+  input  logic [NUM_CODERS-1:0]    coder_idle,
+  input  logic                     window_done
 );
 
   // round state
@@ -51,9 +53,20 @@ module coef_crossbar #(
   logic       finish;
   logic [1:0] start_last;
 
+  // Live windows. A window counts from its first round (slot 0 holds code-block
+  // 0) to the engine's window_done. A coder goes idle while its result may still
+  // wait for a slope buffer, so coder_idle alone would let a fourth window in.
+  logic [1:0] live_q;
+  logic       first_round;
+  logic       window_room;
+
+  assign first_round = (half_index[9*drain_half_q +: 9] == 9'd0);
+  assign window_room = !first_round || (live_q != 2'd3);
+
   assign stall = |coder_hold;
   assign issue = busy_q && !stall;
-  assign start = !busy_q && half_full[drain_half_q] && (&coder_idle) && !(|{flight1_q, flight2_q, flight3_q});
+  assign start = !busy_q && half_full[drain_half_q] && (&coder_idle) && !(|{flight1_q, flight2_q, flight3_q})
+              && window_room;
   assign finish = issue && (step_q == {7'd0, last_q} + 9'd255);
   assign start_last = half_last[2*drain_half_q +: 2];
 
@@ -79,6 +92,19 @@ module coef_crossbar #(
       end
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_q <= 2'd0;
+    end else if (start && first_round && !window_done) begin
+      live_q <= live_q + 2'd1;
+    end else if (window_done && !(start && first_round)) begin
+      live_q <= live_q - 2'd1;
+    end
+  end
+
+  // A window is decided only after it has been counted.
+  assert property (@(posedge clk) window_done |-> live_q != 2'd0);
 
   // coders with a slot in the half
   function automatic logic [3:0] slots_upto(input logic [1:0] last);

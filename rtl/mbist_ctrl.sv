@@ -329,9 +329,12 @@ module mbist_ctrl (
   assign fail = result_fail_q;
   assign first_bank = result_first_q;
   assign fail_map = result_map_q;
-  // A pending start holds the datapath too, so that no budget is taken between a core
-  // reset and the run that the still-raised request then starts
-  assign dp_hold = running_q || start_sync;
   assign dropped = first_cycle_q;
+
+  // The start pulse holds the datapath from the edge at which the request leaves
+  // its synchronizer, so that a request still raised when a core reset ends
+  // takes no budget before its run. The request level itself stays out, since
+  // the TAP lowers it only on a TCK edge and TCK may stop after Update-IR.
+  assign dp_hold = active_q || start_pulse;
 
 endmodule

@@ -232,6 +232,7 @@ module mopti_htbc #(
   logic [64*NUM_CODERS-1:0]  quad_data;
   logic [NUM_CODERS-1:0]     coder_hold;
   logic [NUM_CODERS-1:0]     coder_idle;
+  logic                      window_done;
 
   logic [NUM_CODERS-1:0]     result_valid;
   logic [NUM_CODERS-1:0]     result_ready;
@@ -276,7 +277,8 @@ module mopti_htbc #(
     .quad_advance(quad_advance),
     .quad_data(quad_data),
     .coder_hold(coder_hold),
-    .coder_idle(coder_idle)
+    .coder_idle(coder_idle),
+    .window_done(window_done)
   );
 
   // A BIST run holds the coders in reset from its start to its end, and their
@@ -368,7 +370,6 @@ module mopti_htbc #(
   logic [31:0]  budget_bytes;
   logic         budget_pop;
   logic [3:0]   iter_limit;
-  logic         window_done;
   logic [11:0]  last_threshold;
   logic [1:0]   next_window;
   logic         busy;

@@ -82,8 +82,8 @@ switch $mode {
     }
     bist {
         # The ports and the datapath, held in reset, stay quiet while the clocks run. The
-        # controller's registers toggle half the cycles, but not its run status, because
-        # running_q also holds the datapath reset.
+        # controller's registers toggle half the cycles, but not its run state, because
+        # active_q also holds the datapath reset.
         set_power_activity -input -activity 0.0 -duty 0.5
         set_power_activity -pins [register_outputs *] -activity 0.0 -duty 0.5
         set controller [registers u_mbist.*]

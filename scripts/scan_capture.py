@@ -12,12 +12,13 @@ from scan_shift import CHAINS, edge_latency, read_chains  # noqa: E402
 GATE_INSTANCE = re.compile(r"^\s*(\S+)\s+\\((g_coder\[\d+\]|u_mbist)\.u_clock_gate\.u_cell)\s+\(")
 PINS = ("GATE", "SCE")
 HOLD_FLOPS = {
-    "running": re.compile(r"^u_mbist\.running_q\b"),
     "start": re.compile(r"^u_mbist\.u_start_sync\.sync_q\b"),
+    "seen": re.compile(r"^u_mbist\.start_seen_q\b"),
     "active": re.compile(r"^u_mbist\.active_q\b"),
 }
-# load 0 opens every gate and load 1 closes them
-HOLD_VALUES = ({"running": 0, "start": 0, "active": 1}, {"running": 1, "start": 0, "active": 0})
+# The BIST controller's run state opens its own gate and closes the coders', so load 0 opens
+# the controller's gate alone and load 1 the coders' alone
+HOLD_VALUES = ({"start": 0, "seen": 0, "active": 1}, {"start": 0, "seen": 0, "active": 0})
 LOADS = 2
 SEED = 0x2F3A1
 
@@ -216,7 +217,8 @@ def check(args):
     # In the fault-free run the gates must see the hold each load set
     for load in range(LOADS):
         for number, site in enumerate(sites):
-            want = ("1" if load == 0 else "0") if site["pin"] == "GATE" else "0"
+            bist_open = load == 0
+            want = str(int(bist_open == (site["unit"] == "u_mbist"))) if site["pin"] == "GATE" else "0"
             got = good_seen[load][number]
             if got != want:
                 lines.append(f"fault-free run: site {number} ({site['instance']}.{site['pin']})"

@@ -48,8 +48,10 @@ module tb_mbist;
   logic [575:0] slope_dout_seen;
 
   int          errors = 0;
+  bit          tck_running = 1'b1;
 
-  always #TCK_HALF tck = ~tck;
+  // TCK can be stopped at 0, as IEEE 1149.1 allows for any time
+  always #TCK_HALF tck = tck_running ? ~tck : 1'b0;
   always #CLK_HALF clk = ~clk;
 
   reset_sync u_tck_reset (
@@ -427,6 +429,32 @@ module tb_mbist;
     read_status(status);
     check("run through a TAP reset", status, status_word(1'b0, 5'd0, 20'd0));
     check("drop pulses, one per run", 32'(dropped_pulses - dropped_before), 32'd2);
+
+    // TCK stopped one cycle after the Update-IR of MBIST: the request stays
+    // raised, and the hold must still end with the run
+    dropped_before = dropped_pulses;
+    scan_ir(4'b0011);
+    tck_running = 1'b0;
+    wait (bist_running === 1'b1);
+    wait (bist_done === 1'b1);
+    @(posedge clk);
+    #1ns;
+    check("request still raised at the run's end, TCK stopped", 32'(bist_start), 32'd1);
+    check("dp_hold low at the run's end, TCK stopped", 32'(dp_hold), 32'd0);
+    $display("bist run with TCK stopped: datapath held %0d cycles", hold_cycles);
+    check("hold of 2,571 cycles with TCK stopped", 32'(hold_cycles), 32'd2571);
+    hold_cycles = 0;
+    repeat (3000) @(posedge clk);
+    check("no hold while TCK stays stopped", 32'(hold_cycles), 32'd0);
+    check("datapath out of reset while TCK stays stopped", 32'(datapath_rst_n), 32'd1);
+    check("one run for the stopped request", 32'(dropped_pulses - dropped_before), 32'd1);
+    tck_running = 1'b1;
+    repeat (4) step(1'b0, 1'b0);
+    read_status(status);
+    check("run with TCK stopped", status, status_word(1'b0, 5'd0, 20'd0));
+    check("request dropped once TCK runs", 32'(bist_start), 32'd0);
+    check("no hold after TCK runs again", 32'(hold_cycles), 32'd0);
+    check("no second run after TCK runs again", 32'(dropped_pulses - dropped_before), 32'd1);
 
     if (errors != 0) begin
       $fatal(1, "tb_mbist: %0d errors", errors);

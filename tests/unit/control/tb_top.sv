@@ -42,10 +42,11 @@ module tb_top;
   int           decisions = 0;
 
   int           errors = 0;
+  bit           tck_running = 1'b1;
 
   always #CLK_HALF clk = ~clk;
   always #HOST_HALF host_clk = ~host_clk;
-  always #TCK_HALF tck = ~tck;
+  always #TCK_HALF tck = tck_running ? ~tck : 1'b0;
 
   mopti_htbc #(
     .NUM_CODERS(4)
@@ -222,6 +223,23 @@ module tb_top;
   logic [31:0] value;
   int          ready_cycles;
   bit          ready_seen_in_run = 1'b0;
+  int          clk_cycles = 0;
+  int          update_cycle;
+  int          ready_low_cycles;
+  int          ready_early_cycles;
+
+  always @(posedge clk) begin
+    clk_cycles++;
+  end
+
+  // Readies after a run, counted from done
+  task automatic wait_readies(output int cycles);
+    cycles = 0;
+    while (!(coef_ready && bud_ready) && cycles < 50) begin
+      @(posedge clk);
+      cycles++;
+    end
+  endtask
 
   always @(posedge clk) begin
     if (u_dut.dp_hold && (coef_ready || bud_ready || strm_valid || dec_valid)) begin
@@ -286,6 +304,47 @@ module tb_top;
     check("EVENTS.BIST_DROPPED", value, 32'h8);
     access(1'b0, 8'h04, 32'd0, value);
     check("ITER_LIMIT kept through BIST", value, 32'd6);
+
+    // MBIST with TCK stopped one cycle after Update-IR. The request stays
+    // raised, and the readies must still come back after the run.
+    scan_ir(4'b0011);
+    tck_running = 1'b0;
+    update_cycle = clk_cycles;
+    wait (u_dut.bist_running === 1'b1);
+    wait (u_dut.bist_done === 1'b1);
+    wait_readies(ready_cycles);
+    $display("after the run: readies back %0d core clocks after Update-IR with TCK stopped", clk_cycles - update_cycle);
+    check("readies back within 8 cycles of the run's end, TCK stopped", 32'(ready_cycles <= 8), 32'd1);
+    ready_low_cycles = 0;
+    repeat (2000) begin
+      @(posedge clk);
+      ready_low_cycles += 32'(!coef_ready || !bud_ready);
+    end
+    check("readies stay high while TCK stays stopped", 32'(ready_low_cycles), 32'd0);
+    check("request still raised", 32'(u_dut.bist_start), 32'd1);
+
+    // A core reset with that request still raised starts a run at once, and
+    // the readies stay low from the reset's end through the run
+    rst_n = 1'b0;
+    #200ns;
+    rst_n = 1'b1;
+    ready_early_cycles = 0;
+    ready_cycles = 0;
+    while (u_dut.bist_done !== 1'b1 && ready_cycles < 10000) begin
+      @(posedge clk);
+      ready_cycles++;
+      ready_early_cycles += 32'(coef_ready || bud_ready);
+    end
+    check("run started by the raised request after the core reset", 32'(u_dut.bist_done), 32'd1);
+    check("readies low from the core reset's end through the run", 32'(ready_early_cycles), 32'd0);
+    wait_readies(ready_cycles);
+    check("readies back within 8 cycles of that run's end, TCK stopped", 32'(ready_cycles <= 8), 32'd1);
+    tck_running = 1'b1;
+    repeat (4) step(1'b0, 1'b0);
+    scan_dr(value);
+    check("MBIST status after the runs with TCK stopped", value, 32'h0000_0001);
+    check("request dropped once TCK runs", 32'(u_dut.bist_start), 32'd0);
+    check("no run after TCK runs again", 32'(u_dut.bist_running), 32'd0);
 
     // SCAN raises test_mode
     scan_ir(4'b0010);

@@ -78,6 +78,7 @@ module tb_datapath
   logic [64*NUM_CODERS-1:0] quad_data;
   logic [NUM_CODERS-1:0]    coder_hold;
   logic [NUM_CODERS-1:0]    coder_idle;
+  logic                     window_done;
 
   logic beat_discard;
 
@@ -172,7 +173,8 @@ module tb_datapath
     .quad_advance  (quad_advance),
     .quad_data     (quad_data),
     .coder_hold    (coder_hold),
-    .coder_idle    (coder_idle)
+    .coder_idle    (coder_idle),
+    .window_done   (window_done)
   );
 
   // coders
@@ -356,6 +358,61 @@ module tb_datapath
     end
   end
 
+  // Truncation engine stub: window_done for each window in turn, some time after
+  // the coders have finished it. Long waits fill the crossbar's live count.
+  int unsigned window_end [WINDOWS];
+  int unsigned decided;
+  int unsigned decide_wait;
+  int unsigned started_windows;
+  int unsigned most_live;
+
+  initial begin
+    int unsigned end_serial;
+    end_serial = 0;
+    for (int window = 0; window < WINDOWS; window++) begin
+      end_serial += LENGTH[window];
+      window_end[window] = end_serial;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      window_done <= 1'b0;
+      decided = 0;
+      decide_wait = 0;
+      started_windows = 0;
+      most_live = 0;
+    end else begin
+      int unsigned done;
+      done = 0;
+      for (int coder = 0; coder < NUM_CODERS; coder++) begin
+        done += blocks_done[coder];
+      end
+      window_done <= 1'b0;
+      if (decided < WINDOWS && done >= window_end[decided]) begin
+        if (decide_wait == 0) begin
+          decide_wait = 1 + (($urandom_range(1) == 0) ? $urandom_range(3000) : $urandom_range(40));
+        end
+        decide_wait--;
+        if (decide_wait == 0) begin
+          window_done <= 1'b1;
+          decided++;
+        end
+      end
+
+      // live windows, from the first round to window_done
+      if (block_start[0] && block_index[8:0] == 9'd0) begin
+        started_windows++;
+      end
+      if (started_windows - decided > 3) begin
+        fail($sformatf("%0d windows live", started_windows - decided));
+      end
+      if (started_windows - decided > most_live) begin
+        most_live = started_windows - decided;
+      end
+    end
+  end
+
   // traffic phases
   initial begin
     int unsigned cycles;
@@ -402,13 +459,16 @@ module tb_datapath
     if (announced != WINDOWS) begin
       fail($sformatf("%0d of %0d windows announced", announced, WINDOWS));
     end
+    if (most_live != 3) begin
+      fail($sformatf("at most %0d windows live, so the crossbar's window count was never full", most_live));
+    end
     if (event_first != 2 || event_index != 1 || event_long != 1) begin
       fail($sformatf("events first %0d index %0d long %0d, expected 2 1 1", event_first, event_index, event_long));
     end
     $display("tb_datapath NUM_CODERS=%0d: %0d code-blocks in %0d windows, %0d cycles", NUM_CODERS, total_blocks,
              WINDOWS, cycles);
-    $display("  offers refused %0d cycles, enable low %0d cycles, shortest round %0d cycles", refused_cycles,
-             disabled_cycles, shortest_round);
+    $display("  offers refused %0d cycles, enable low %0d cycles, shortest round %0d cycles, at most %0d windows live",
+             refused_cycles, disabled_cycles, shortest_round, most_live);
     for (int coder = 0; coder < NUM_CODERS; coder++) begin
       $display("  coder %0d: %0d code-blocks, hold high %0d cycles, at most %0d quads after hold", coder,
                blocks_done[coder], hold_total[coder], most_late[coder]);

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Rate-control unit tests: slope entries, decisions and thresholds of the RTL against the model."""
+"""Rate-control unit tests: slope entries, decisions and thresholds of the RTL against the model, and the live
+windows of the whole block with the decision port held."""
 
 import argparse
+import os
 import pathlib
 import shutil
 import subprocess
@@ -401,6 +403,43 @@ def build(build_dir, coders):
     return obj / "tb"
 
 
+def run_windows(build_dir, coders):
+    """The whole block with its coders and the decision port held: returns a list of failures."""
+    pdk = os.environ.get("PDK_ROOT")
+    if not pdk:
+        return ["PDK_ROOT is not set, so the SRAM and cell models cannot be found"]
+    kit = pathlib.Path(pdk) / "ihp-sg13g2" / "libs.ref"
+    models = [kit / "sg13g2_sram" / "verilog" / name for name in
+              ("RM_IHPSG13_1P_256x64_c2_bm_bist.v", "RM_IHPSG13_1P_256x48_c2_bm_bist.v",
+               "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
+    models += [kit / "sg13g2_stdcell" / "verilog" / name for name in ("sg13g2_udp.v", "sg13g2_stdcell.v")]
+    missing = [str(model) for model in models if not model.is_file()]
+    if missing:
+        return ["missing model " + name for name in missing]
+
+    obj = build_dir / f"windows_{coders}"
+    obj.mkdir(parents=True, exist_ok=True)
+    sources = sorted(str(path) for path in (ROOT / "rtl").glob("*.sv"))
+    sources += [str(model) for model in models] + [str(HERE / "tb_windows.sv")]
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "-DFUNCTIONAL", "--x-assign", "unique",
+               "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/10ps",
+               "--top-module", "tb_windows", f"-GNUM_CODERS={coders}", "-Mdir", str(obj), "-o", "tb"] + sources
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0:
+        print(result.stdout[-4000:] + result.stderr[-4000:])
+        return ["build failed"]
+
+    # The datapath's assertions are not disabled in reset, so the block starts from zeros
+    result = subprocess.run([str(obj / "tb"), "+verilator+rand+reset+0"], capture_output=True, text=True)
+    (obj / "run.log").write_text(result.stdout + result.stderr)
+    for line in result.stdout.splitlines():
+        if not line.startswith("- "):
+            print("  " + line)
+    if result.returncode != 0 or "tb_windows: PASS" not in result.stdout:
+        return [f"tb_windows exited with {result.returncode}, log in {obj / 'run.log'}"]
+    return []
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default=str(ROOT / "build" / "rate_control"), help="scratch folder")
@@ -416,9 +455,11 @@ def main():
     cases = [case_sizes(rng), case_budgets(rng), case_ties(rng), case_crowded(rng), case_backpressure(rng, 40),
              case_backpressure(rng, 85), case_stall(rng), case_latency(rng), case_coders(rng, 3),
              case_coders(rng, 2)]
+    benches = [f"windows{coders}" for coders in (2, 4)]
     if args.only:
         cases = [case for case in cases if case.name in args.only]
-    if not cases:
+        benches = [bench for bench in benches if bench in args.only]
+    if not cases and not benches:
         print("no case selected")
         return 1
 
@@ -458,6 +499,17 @@ def main():
         print(f"{case.name:12s} {status}  windows {counts if len(counts) < 8 else len(counts)}  {detail}")
         if case.name in ("sizes", "stall"):
             print(f"  cycles from last entry to last decision: {figures.get('cycles')}")
+        for failure in failures:
+            print("    " + failure)
+        if failures:
+            failed += 1
+        else:
+            passed += 1
+
+    for bench in benches:
+        print(bench)
+        failures = run_windows(build_dir, int(bench[len("windows"):]))
+        print(f"{bench:12s} {'FAIL' if failures else 'ok'}")
         for failure in failures:
             print("    " + failure)
         if failures:
