@@ -20,7 +20,7 @@ LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 export FLOW_DIR NETLIST FLOW_SDC THREADS
 
 .PHONY: help synth floorplan pdn place cts grt route eco final gds timing image check signoff-early signoff \
-    handoff eco-modes equiv equiv-final scan-sim scan-capture xcheck reset-bypass hold-area ir-drop own-checks coder-units clean-flow FORCE
+    handoff handoff-check bench-rates eco-modes equiv equiv-final scan-sim scan-capture xcheck reset-bypass hold-area ir-drop own-checks coder-units clean-flow FORCE
 .SUFFIXES:
 
 help:
@@ -38,6 +38,8 @@ help:
 	@echo "make final      final netlist and database ($(FLOW_DIR)/7_final.odb, .def, .v)"
 	@echo "make gds        GDS merged with the kit's cells ($(FLOW_DIR)/7_final.gds)"
 	@echo "make handoff    GDS, LEF, netlist, SPEF, SDC and Liberty for integration ($(HANDOFF_DIR))"
+	@echo "make handoff-check the slow Liberty view's strm_valid arc against sign-off's parasitics"
+	@echo "make bench-rates the testbench's runs at four coders and at high coded rates"
 	@echo "make coder-units one coder synthesized alone, its cells by sub-unit ($(CODER_UNITS_DIR)/units.txt)"
 	@echo "make check      the floorplan and scan checks on the placed layout"
 	@echo "make own-checks equivalence, scan shift, clock gate faults by scan capture, reset X check, reset bypass glitch, hold area and IR drop on the final layout"
@@ -73,7 +75,7 @@ $(NETLIST): $(call stamps,$(RTL) tools/synth.tcl $(SDC_FILES) design.json $(SYNT
 	$(call synth_run,$(FLOW_SDC),$(SYNTH_DIR),$(RTL)) > $(SYNTH_DIR)/synth.log 2>&1
 	python3 scripts/unit_counts.py $(NETLIST) --lib $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib > $(SYNTH_DIR)/units.txt
 
-STAGE_INPUTS = flow/setup.tcl $(SDC_FILES)
+STAGE_INPUTS = flow/setup.tcl flow/extraction.tcl $(SDC_FILES)
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 $(FLOW_DIR)/1_floorplan.odb: $(call stamps,$(NETLIST) flow/floorplan.tcl flow/scan.tcl $(STAGE_INPUTS))
@@ -132,7 +134,7 @@ $(FLOW_DIR)/6_eco.odb: $(call stamps,$(FLOW_DIR)/6_route.odb flow/eco.tcl flow/c
 	$(call pnr_run,flow/eco.tcl,$(FLOW_DIR)/6_eco.log)
 
 eco-modes: $(FLOW_DIR)/6_eco_modes.odb
-$(FLOW_DIR)/6_eco_modes.odb: $(call stamps,$(FLOW_DIR)/6_eco.odb flow/eco_modes.tcl constraints/shift.sdc constraints/test_pins.sdc $(STAGE_INPUTS))
+$(FLOW_DIR)/6_eco_modes.odb: $(call stamps,$(FLOW_DIR)/6_eco.odb flow/eco_modes.tcl constraints/shift.sdc constraints/test_pins.sdc constraints/test_resets.sdc $(STAGE_INPUTS))
 	$(call pnr_run,flow/eco_modes.tcl,$(FLOW_DIR)/6_eco_modes.log)
 
 final: $(FLOW_DIR)/7_final.odb
@@ -157,6 +159,25 @@ handoff: $(FLOW_DIR)/7_final.gds
 	for view in $(HANDOFF_VIEWS); do \
 	    HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$$view $(call pnr_run,flow/handoff.tcl,$(HANDOFF_DIR)/$$view.log) || exit 1; \
 	done
+
+# The slow Liberty view's clock-to-output arc of strm_valid against the timer, without derates,
+# on the parasitics that sign-off's timing group extracted. The view's arc comes out about 2%
+# below the timer at the port's load, and one extracted with the platform's 2-ohm via cuts about
+# 8%, so 3% divides them; arrivals 3% late must fail the comparison.
+SIGNOFF_SPEF ?= $(BUILD)/signoff/timing/parasitics/slow_1p08V_125C.spef
+handoff-check:
+	@test -f $(SIGNOFF_SPEF) || { echo "handoff check: no sign-off parasitics at $(SIGNOFF_SPEF)"; exit 1; }
+	@test -f $(HANDOFF_DIR)/mopti_htbc_slow.lib || { echo "handoff check: no slow view, run make handoff"; exit 1; }
+	ARRIVAL_CORNER=slow ARRIVAL_SPEF=$(SIGNOFF_SPEF) ARRIVAL_PORTS=strm_valid ARRIVAL_OUT=$(HANDOFF_DIR)/arrivals.txt \
+	    $(call pnr_run,scripts/port_arrival.tcl,$(HANDOFF_DIR)/arrivals.log)
+	python3 scripts/liberty_arc.py $(HANDOFF_DIR)/mopti_htbc_slow.lib $(HANDOFF_DIR)/arrivals.txt
+	awk '$$1 == "ARRIVAL" { $$4 = sprintf("%.4f", $$4 * 1.03) } { print }' $(HANDOFF_DIR)/arrivals.txt > $(HANDOFF_DIR)/arrivals_late.txt
+	! python3 scripts/liberty_arc.py $(HANDOFF_DIR)/mopti_htbc_slow.lib $(HANDOFF_DIR)/arrivals_late.txt
+	@echo "handoff check: the late arrivals failed the comparison"
+
+# The testbench's runs at other coder counts and at high coded rates
+bench-rates:
+	bash tb/run.sh --runs tb/runs_rates.txt
 
 # Equivalence of the synthesized and the final netlist with the RTL
 equiv: $(NETLIST)
@@ -224,4 +245,5 @@ signoff: $(FLOW_DIR)/7_final.gds
 	    if [ $$group = whole ]; then only=""; else only="--only $$group"; fi; \
 	    signoff run signoff/mopti_htbc.toml $$only --out $(BUILD)/signoff/$$(echo $$group | tr , _) || status=1; \
 	done; \
-	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff handoff-check || status=1; exit $$status

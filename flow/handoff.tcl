@@ -35,18 +35,16 @@ foreach corner $corners {
 }
 read_db $flow_dir/7_final.odb
 
-# extraction, one rule set, the same for both corners; the timer takes it through the SPEF
-if {![string match sdc_* $view]} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out_dir/$top.$view.spef
-    if {[string match lib_* $view]} {
-        # the corner's spread of capacitance, as in the flow and in sign-off
-        set scale [dict get {slow 1.12 fast 0.88} [lindex $corners 0]]
-        exec sed -i "0,/^\\*C_UNIT /s/^\\*C_UNIT .*/*C_UNIT $scale PF/" $out_dir/$top.$view.spef
-    }
-    read_spef $out_dir/$top.$view.spef
+# Extraction with the kit's via resistances, as in the flow and in sign-off, for every view:
+# the SDC views take the ports' mean clock arrival from the propagated, wired clock trees.
+source flow/extraction.tcl
+extract_with_lef_cuts $out_dir/$top.$view.spef
+if {[string match lib_* $view]} {
+    # the corner's spread of capacitance, as in the flow and in sign-off
+    set scale [dict get {slow 1.12 fast 0.88} [lindex $corners 0]]
+    exec sed -i "0,/^\\*C_UNIT /s/^\\*C_UNIT .*/*C_UNIT $scale PF/" $out_dir/$top.$view.spef
 }
+read_spef $out_dir/$top.$view.spef
 
 set ::clock_tree_built 1
 if {$view eq "physical"} {
@@ -58,6 +56,7 @@ if {$view eq "physical"} {
     read_sdc constraints/$mode.sdc
     set_propagated_clock [all_clocks]
     write_sdc -no_timestamp $out_dir/$top.$mode.sdc
+    file delete $out_dir/$top.$view.spef
 } else {
     # The timing model is of the main mode. The clock ports lose their driving cell, which would
     # otherwise be counted into every arc of the model.
