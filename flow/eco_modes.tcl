@@ -1,17 +1,13 @@
 # Stage 6c: the last ECO of the routed database, for what sign-off sees and the flow's
 # constraints and estimates do not
 #
-# The flow's constraints run tck at its functional 40 ns. In shift mode it runs at 20 ns, and
-# trst_n, released against tck with 40% of the period outside, reaches the TAP's falling-edge
-# registers half a period after the clock: 2 ns less the outside 8 ns is left, against 4 ns
-# under the flow's constraints. Sign-off found the recovery check of u_tap.test_mode_q 0.051 ns short
-# in shift at the slow corner on layout 015, which every earlier stage had passed. This stage
-# reads the shift mode's own constraints alone, repairs setup and recovery with a margin, and
-# routes again only the nets it touched.
-#
-# Sign-off also found one buffer on 015 driving 300.1 fF against its Liberty limit of 300 at
-# the slow corner, where the ECO's own extraction had it within the limit. The design rules
-# are repaired here with a margin of 2% on capacitance and slew.
+# The flow's constraints run tck at its functional 40 ns and pair no edges of different
+# clocks. In shift the three clocks run at 20 ns in phase, trst_n reaches the TAP's
+# falling-edge registers half a period after the clock, and the scan hops between the clock
+# trees become setup and hold paths. This stage reads the shift mode's own constraints alone,
+# repairs setup, recovery and hold with a margin, and routes again only the nets it touched.
+# The design rules are repaired here with a margin of 2% on capacitance and slew, because the
+# ECO's own extraction has read a buffer within its limit that sign-off found 0.1 fF over it.
 
 source flow/setup.tcl
 read_stage 6_eco
@@ -28,6 +24,7 @@ proc report_mode {label} {
     report_tns
     report_worst_slack -min
     report_checks -path_delay max -group_path_count 3 -format end -corner slow
+    report_checks -path_delay min -group_path_count 3 -format end -corner fast
 }
 
 read_extracted_parasitics $flow_dir/6_eco.spef
@@ -40,6 +37,9 @@ remove_fillers
 global_route -start_incremental
 repair_design -cap_margin 2 -slew_margin 2
 repair_timing -setup -skip_pin_swap -setup_margin 0.1
+# In shift the three clocks are in phase and timed together, so the scan hops between their
+# trees are hold paths that the flow's constraints never pair.
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

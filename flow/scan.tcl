@@ -8,7 +8,8 @@ set scan_twins {
     sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 set scan_chain_count 16
-set lockup_master sg13g2_dllrq_1
+# lockup latch by the launching edge: open low behind a rising edge, open high behind a falling one
+set lockup_masters {rise sg13g2_dllrq_1 fall sg13g2_dlhrq_1}
 
 proc plain_name {object} { string map {\\ {}} [$object getName] }
 
@@ -174,18 +175,27 @@ proc place_beside {inst near} {
     $inst setPlacementStatus PLACED
 }
 
-# A latch open in the low phase of the launching flop's clock holds its bit across a change
-# of clock domain. Its reset is tied off.
-proc insert_lockup {from to name} {
+# A hop between two clock trees that capture on the same edge gets a latch open in the other
+# phase of the launching clock, which holds the bit for half a period. A hop from one edge to
+# the other already has half a period each way and needs none. The latch's reset is tied off.
+proc lockup_needed {from to} {
+    lassign [lindex $from 1] launch_clock launch_edge
+    lassign [lindex $to 1] capture_clock capture_edge
+    return [expr {$launch_clock ne $capture_clock && $launch_edge eq $capture_edge}]
+}
+
+proc insert_lockup {from to name edge} {
     set db [ord::get_db]
     set block [ord::get_db_block]
-    set latch [odb::dbInst_create $block [$db findMaster $::lockup_master] $name]
+    set master [dict get $::lockup_masters $edge]
+    set latch [odb::dbInst_create $block [$db findMaster $master] $name]
     set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "${name}_tie"]
     set high [new_net "${name}_reset_b"]
     [$tie findITerm L_HI] connect $high
     [$latch findITerm RESET_B] connect $high
     [$latch findITerm D] connect [output_net $from]
-    [$latch findITerm GATE_N] connect [[$from findITerm CLK] getNet]
+    set gate [expr {$edge eq "rise" ? "GATE_N" : "GATE"}]
+    [$latch findITerm $gate] connect [[$from findITerm CLK] getNet]
     set out [new_net "${name}_q"]
     [$latch findITerm Q] connect $out
     [$to findITerm SCD] connect $out
@@ -287,8 +297,8 @@ proc stitch_scan_chains {core_clock column_width avoid_end chain_file} {
             set to [lindex $chain $i]
             set hops [expr {$hops + [hop $from $to]}]
             incr hop_count
-            if {[lindex $from 1 0] ne [lindex $to 1 0]} {
-                insert_lockup [lindex $from 0] [lindex $to 0] "scan_lockup_${k}_$chain_lockups"
+            if {[lockup_needed $from $to]} {
+                insert_lockup [lindex $from 0] [lindex $to 0] "scan_lockup_${k}_$chain_lockups" [lindex $from 1 1]
                 incr chain_lockups
             } else {
                 [[lindex $to 0] findITerm SCD] connect [output_net [lindex $from 0]]

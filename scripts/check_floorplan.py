@@ -225,7 +225,8 @@ def check_chains(path, design, sizes):
             chains.append([])
         elif line.startswith("  ") and chains:
             name, domain = line.split()
-            chains[-1].append((name, domain.split(":")[0]))
+            clock, edge = domain.split(":")
+            chains[-1].append((name, clock, edge))
     components = design["components"]
     net_of = {(inst, pin): net for net, pins in design["nets"].items() for inst, pin in pins}
 
@@ -260,19 +261,21 @@ def check_chains(path, design, sizes):
         first = chain[0][0]
         if source(net_of.get((first, "SCD"))) != net_of.get(("PIN", f"scan_in[{index}]")):
             broken.append(f"scan_in[{index}]")
-        for (before, clock_a), (after, clock_b) in zip(chain, chain[1:]):
+        for (before, clock_a, edge_a), (after, clock_b, edge_b) in zip(chain, chain[1:]):
             (xa, ya), (xb, yb) = centre(before), centre(after)
             hops.append(abs(xa - xb) + abs(ya - yb))
             into = source(net_of.get((after, "SCD")))
             out = net_of.get((before, "Q"))
-            if clock_a == clock_b:
+            if clock_a != clock_b and SYNC_FIRST.search(before):
+                broken.append(f"change of clock after the synchronizer's first stage {before}")
+            # a lockup between trees of one edge, open in the launching clock's other phase
+            if clock_a == clock_b or edge_a != edge_b:
                 if into is None or into != out:
                     broken.append(f"{before} to {after}")
                 continue
-            if SYNC_FIRST.search(before):
-                broken.append(f"lockup after the synchronizer's first stage {before}")
-            latch = [inst for inst, pin in design["nets"].get(into, []) if pin == "Q" and components.get(inst, {}).get("master") == "sg13g2_dllrq_1"]
-            if not latch or source(net_of.get((latch[0], "D"))) != out or source(net_of.get((latch[0], "GATE_N"))) != source(net_of.get((before, "CLK"))):
+            master, gate = ("sg13g2_dllrq_1", "GATE_N") if edge_a == "rise" else ("sg13g2_dlhrq_1", "GATE")
+            latch = [inst for inst, pin in design["nets"].get(into, []) if pin == "Q" and components.get(inst, {}).get("master") == master]
+            if not latch or source(net_of.get((latch[0], "D"))) != out or source(net_of.get((latch[0], gate))) != source(net_of.get((before, "CLK"))):
                 broken.append(f"lockup {before} to {after}")
             else:
                 lockups += 1
@@ -280,7 +283,7 @@ def check_chains(path, design, sizes):
             broken.append(f"scan_out[{index}]")
         if SYNC_FIRST.search(chain[-1][0]):
             broken.append(f"chain {index} ends on a synchronizer's first stage")
-    check(not broken, "chains connected as listed, with a lockup at each change of clock", f"{len(broken)} such as {broken[:3]}" if broken else f"{lockups} lockups")
+    check(not broken, "chains connected as listed, with a lockup at each change of clock on one edge", f"{len(broken)} such as {broken[:3]}" if broken else f"{lockups} lockups")
     mean_hop = sum(hops) / max(1, len(hops))
     check(mean_hop < 30.0, "mean scan hop under 30 um", f"{mean_hop:.1f} um")
 

@@ -39,19 +39,21 @@ def edge_latency(cells):
     """Shift cycles from scan_in to scan_out, from the clock edges of the cells.
 
     The clocks run in phase, so a falling edge comes half a cycle after a rising one.
-    A lockup latch sits wherever the clock changes and passes its bit half a cycle
-    after the launch, so a falling-edge cell behind a latch still takes a whole cycle.
+    A lockup latch sits wherever the clock changes between cells of one edge and
+    passes its bit half a cycle after the launch.
     """
     time = None
     previous_clock = None
+    previous_edge = None
     for _, clock, edge in cells:
         offset = 0.5 if edge == "fall" else 0.0
         if time is None:
             time = offset
         else:
-            ready = time + (0.5 if clock != previous_clock else 0.0)
+            ready = time + (0.5 if clock != previous_clock and edge == previous_edge else 0.0)
             time = offset + int(ready - offset) + 1 if ready >= offset else offset
         previous_clock = clock
+        previous_edge = edge
     # scan_out is sampled before each rising edge
     return int(time) + 1
 
