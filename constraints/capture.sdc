@@ -12,5 +12,5 @@ set_case_analysis 0 [get_ports scan_en]
 
 source constraints/ports.sdc
 source constraints/crossings.sdc
-source constraints/resets.sdc
+source constraints/test_resets.sdc
 source constraints/rules.sdc

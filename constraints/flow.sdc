@@ -29,11 +29,11 @@ if {[llength [get_pins -quiet -of_objects $tdo_register -filter "name == SCE"]]}
     }
 }
 
-# The BIST hold (the run flag and the synchronized start request) reaches the datapath flops
+# The BIST hold (the run state and the start request's pulse) reaches the datapath flops
 # only through the reset synchronizers. Each mode holds test_mode constant: at 0 the bypass multiplexers pass the synchronized reset, and at 1
 # the datapath reset ignores the hold. The path through a bypass input from the hold flop is
 # therefore false in every mode; only this flow file, which leaves test_mode free, sees it.
-set hold_flop [get_cells -quiet {u_mbist.running_q$* u_mbist.u_start_sync.sync_q$*}]
+set hold_flop [get_cells -quiet {u_mbist.active_q$* u_mbist.start_seen_q$* u_mbist.u_start_sync.sync_q$*}]
 set region_bypass [get_pins -quiet {u_coef_side_reset.u_bypass/A1 u_rate_side_reset.u_bypass/A1 g_coder_reset*.u_reset.u_bypass/A1}]
 if {[llength $hold_flop] && [llength $region_bypass]} {
     set_false_path -from $hold_flop -through $region_bypass

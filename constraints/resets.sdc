@@ -1,4 +1,4 @@
-# Asynchronous resets
+# Asynchronous resets in func and bist
 
 # rst_n and host_rst_n are asserted asynchronously and released through reset_sync, so they
 # have no input delay. Their paths keep a bound of one core period instead of recovery and

@@ -9,5 +9,5 @@ source constraints/test_pins.sdc
 set_case_analysis 1 $test_mode_pin
 
 source constraints/ports.sdc
-source constraints/resets.sdc
+source constraints/test_resets.sdc
 source constraints/rules.sdc

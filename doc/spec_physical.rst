@@ -196,8 +196,12 @@ from west to east, up one column and down the next. The host and TAP flops join 
 the snake passes nearest to them, and the order is cut into sixteen equal chains. A cut never falls
 inside that block, so every chain starts and ends on a core flop, and a cut that would end a chain on
 a synchronizer's first stage moves back. No change of domain follows a synchronizer's first stage
-either, because the lockup latch would load it outside scan. A lockup latch (``sg13g2_dllrq_1`` with ``RESET_B`` tied
-high) sits at each change of clock domain. It is open in the low phase of the launching flop's clock.
+either, because a scan hop loads it outside scan. Where the clock changes between two flops of the
+same edge, a lockup latch sits in the hop, open in the other phase of the launching flop's clock
+(``sg13g2_dllrq_1`` behind a rising edge, ``sg13g2_dlhrq_1`` behind a falling one, ``RESET_B`` tied
+high), so the bit is held for half a period across the two trees. A hop from a rising-edge flop to a
+falling-edge one already has half a period each way and has no latch. This is the hop into the
+falling-edge ``tdo`` register, which is reached from a host-side flop.
 
 ==============================  ===================================
 Figure                          Value
@@ -259,7 +263,9 @@ Setup uncertainty is 3% of each period and hold uncertainty 50 ps. Cells and net
 early and late. Every input is driven by ``sg13g2_buf_4`` and every output loaded with 20 fF, and the
 fan-out limit is 8. The port budgets are shares of the port's clock outside the block: 65% for
 ``coef_*``, 45% for ``strm_*``, ``dec_*`` and ``bud_*``, 50% of ``host_clk`` for ``host_*``, and 40%
-for the TAP pins on ``tck`` and the scan pins on ``clk``. ``trst_n`` is timed against ``tck``.
+for the TAP pins on ``tck`` and the scan pins on ``clk``. ``trst_n`` is timed against ``tck`` in
+every mode. In shift and capture, where ``test_mode`` bypasses ``reset_sync``, ``rst_n`` and
+``host_rst_n`` are timed the same way against ``clk`` and ``host_clk``, with 40% outside.
 
 Exceptions
 ~~~~~~~~~~
@@ -279,9 +285,9 @@ Exceptions
      - func, capture, bist
      - Every path between two clocks ends in a two-stage synchronizer or carries data held stable behind
        a synchronized request, so only a bound of one core period is kept. From host_clk to tck the only
-       paths are the scan chain's lockup latch.
+       path is the scan hop into the falling-edge ``tdo`` register.
    * - The same bound from ``rst_n`` and ``host_rst_n``
-     - all
+     - func, bist
      - Asserted asynchronously and released through ``reset_sync``, so they have no input delay.
    * - ``set_max_delay 13.5`` from ``scan_en``
      - flow only
