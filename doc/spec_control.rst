@@ -54,7 +54,7 @@ done        ``host_req`` is low                                                 
 release     the synchronized acknowledge is low                                     idle
 ==========  =====================================================================  ==============================
 
-With a host that answers in the next edge, ``host_req`` to ``host_ack`` takes 7 host clocks and the whole handshake 8.
+``host_ack`` rises three to five ``host_clk`` edges after the edge that first samples ``host_req`` high, by the phase of ``clk``.
 
 Core reset on the host side
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -157,7 +157,7 @@ Banks      SRAMs
 
 Only the start handshake and the clock-gate enable run on the free clock. The enable flop rises with the start and falls with the last exit cycle, and everything else in the controller, the per-bank stages included, runs behind one ``cg_gate``. Between runs that part of the controller sees no clock edge.
 
-Every run also gives a one-cycle ``dropped`` pulse at its start, which sets ``EVENTS.BIST_DROPPED`` whether or not work was in flight. A core reset abandons a run and clears its status. A TAP reset leaves a run going, but the next MBIST instruction after the run has ended starts a new run, so the status of a run that outlived a TAP reset can only be read by loading MBIST again before the run ends. The start request stays high until the TAP sees the acknowledge, two to three TCK cycles after Update-IR, or for as long as TCK stays stopped. A core reset in that time finds the request still pending when the core leaves reset, and the run then starts after the reset.
+Every run also gives a one-cycle ``dropped`` pulse at its start, which sets ``EVENTS.BIST_DROPPED`` whether or not work was in flight. A core reset abandons a run and clears its status. A TAP reset leaves a run going, but the next MBIST instruction after the run has ended starts a new run, so the status of a run that outlived a TAP reset can only be read by loading MBIST again before the run ends. The start request stays high until the TAP sees the acknowledge, two to three TCK cycles after Update-IR, or for as long as TCK stays stopped. A core reset that falls before the TAP's synchronizer has taken the acknowledge (about one TCK cycle after the edge that leaves Update-IR) finds the request still pending when the core leaves reset, and the run then starts after the reset. A later one abandons the run, and no run follows.
 
 Module ports
 ------------
