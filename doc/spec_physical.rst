@@ -201,7 +201,9 @@ same edge, a lockup latch sits in the hop, open in the other phase of the launch
 (``sg13g2_dllrq_1`` behind a rising edge, ``sg13g2_dlhrq_1`` behind a falling one, ``RESET_B`` tied
 high), so the bit is held for half a period across the two trees. A hop from a rising-edge flop to a
 falling-edge one already has half a period each way and has no latch. This is the hop into the
-falling-edge ``tdo`` register, which is reached from a host-side flop.
+falling-edge ``tdo`` register, which is reached from a host-side flop. The bit crosses that hop
+within the cycle, so chain 2 shifts in one cycle fewer than it has cells, and the shift
+simulation counts each chain's cycles from the clock edges of its cells.
 
 ==============================  ===================================
 Figure                          Value

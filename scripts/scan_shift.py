@@ -111,13 +111,15 @@ def check(args):
         failures += 1
 
     lines = [
-        f"{'chain':>5}  {'expected':>8}  {'header':>6}  {'lockups':>7}  {'edges':>6}  {'seen':>6}  {'result'}",
+        f"{'chain':>5}  {'cells':>8}  {'header':>6}  {'lockups':>7}  {'edges':>6}  {'seen':>6}  {'result'}",
     ]
     for index in range(CHAINS):
         chain = chains[index]
         cells = len(chain["cells"])
-        expected = cells
+        # A rising-edge cell passes its bit to a falling-edge one within the cycle, so a chain
+        # with such a hop shifts in fewer cycles than it has cells.
         by_edges = edge_latency(chain["cells"])
+        expected = by_edges
         pattern = column(sent, index)
         received = column(seen, index)
         overlap = cycles - expected
@@ -136,9 +138,6 @@ def check(args):
         ok = True
         if chain["length"] != cells:
             notes.append(f"header says {chain['length']}")
-            ok = False
-        if by_edges != expected:
-            notes.append(f"clock edges give {by_edges}")
             ok = False
         if overlap < args.overlap:
             notes.append(f"only {overlap} bits seen")
