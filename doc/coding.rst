@@ -277,19 +277,23 @@ Refinement and packer hardware
 
 ``ht_refine`` writes each quad into a ring of three line-pair buffers, line-pair L in buffer L mod 3, with seven bits per sample (significance, bit p-1, sign and the four fraction bits for the distortion). Pair j of stripe s (columns 2j and 2j+1) is worked once the quad that holds column min(2j+2, 31) of the next stripe's first row has been written, which is quad 32s + 32 + min(j+1, 15). The last stripe waits for quad 240 + min(j+1, 15) of its own bottom line-pair. The stripe's last pair is read before the first quad of the line-pair three below arrives, so the ring is never overwritten too early. A pair goes through four stages: read, membership, compaction and assembly. The membership stage carries the new significance of the right column into the next pair and keeps the bottom row of the stripe, with what SigProp added, for the stripe below. Per cycle it gives up to 24 SigProp bits (the pair's magnitude bits, and on the second pair of a group the group's signs) and up to 8 MagRef bits. ``done`` comes with the last pair's bits, or after the 256th quad at p = 0.
 
-``byte_packer`` runs each sub-stream through an aligner (variable fields to words of 64 bits for MagSgn and 32 bits for the others), a word FIFO, a stuffer with a 16-byte gather buffer, and a chunk FIFO. A stuffer takes its bytes from a window of two words. A byte that decides the size of the next one (0xFF forward, above 0x8F backward) ends the cycle's group, so only the first byte of a cycle can be a seven-bit one and the window moves by one of a few fixed amounts. The round-robin arbiter sends one chunk per cycle, zeroes unused bytes, writes Scup into the first VLC chunk of a block and gives every chunk its tag.
+``byte_packer`` puts each sub-stream's fields into a field FIFO, from which a stuffer makes bytes. The stuffer appends fields to a bit window and takes up to a fixed number of bytes from it per cycle. A byte that decides the size of the next one (0xFF forward, above 0x8F backward) ends the cycle's group, so only the first byte of a cycle can be a seven-bit one and the window moves by one of a few fixed amounts. A field is loaded while the window has room for it behind the bits it holds, and the window is at least a field and one byte more than a cycle takes, so that a run of full 8-bit MagRef fields still loads one field every cycle. The bytes go into a ring of 16-byte slots. The oldest slot is offered as the chunk, and bytes go on into the slots behind it while the chunk waits for the stream port.
 
-=========  ==============  ==========  ==========  =============  ===============  ==============
-Stream     Bits per cycle  Word bits   Word FIFO   Hold at level  Bytes per cycle  Chunk FIFO
-=========  ==============  ==========  ==========  =============  ===============  ==============
-MagSgn     64              64          18          4              4                2
-MEL        8               32          7           3              1                1
-VLC        32              32          11          4              2                34
-SigProp    24              32          12          3              2                2
-MagRef     8               32          6           2              1                1
-=========  ==============  ==========  ==========  =============  ===============  ==============
+At the end of a block the stuffer closes the open byte, reports the sub-stream's length and starts the next block in the slot after the last chunk, so neither the lengths nor the next block wait for the port. A block closes only after the last chunk of the block before it has left, so a ring never holds two block ends. The VLC head (Scup in VLC bytes 0 and 1) waits in a register of its own, and the next block's MEL and VLC termination waits until it has left.
 
-Every FIFO has one more entry in its head register. ``coder_hold`` rises when a word FIFO reaches its hold level. A quad's cleanup bits reach their word FIFO eleven cycles after the quad port (input register, seven cleanup stages, two aligner registers and the write), and three more quads may come once hold rises, so up to fourteen quads' bits are still on their way. For MagSgn that is 14 x 64 bits, fourteen words, plus the aligner's last short word, so the FIFO holds the hold level plus fifteen. SigProp and MagRef count fifteen pairs in the same way. A VLC byte can only leave once its block's Scup is known, and Scup needs the block's last bits, so the VLC chunk FIFO holds a whole block's VLC. The bound is 128 pairs of at most 30 bits at seven or more bits per byte, 551 bytes or 35 chunks.
+The arbiter sends one chunk per cycle to the packer's output register, zeroes unused bytes and gives every chunk its tag. A stuffer that cannot go on (its ring is full, or its block cannot close) is served first, then one with bytes behind its front chunk, then any other, in round-robin order within each rank. Every eighth chunk is chosen by plain round robin with a pointer of its own, so no source waits longer than 48 chunks.
+
+=========  ==========  ==========  ========  ===============  ===========  ==========
+Stream     Field bits  Field FIFO  Held at   Bytes per cycle  Window bits  Ring slots
+=========  ==========  ==========  ========  ===============  ===========  ==========
+MagSgn     64          17          4 fields  4                128          3
+MEL        8           16          4 fields  1                24           2
+VLC        32          10          4 fields  2                64           2
+SigProp    24          10          6 fields  2                48           2
+MagRef     8           10          6 fields  1                24           2
+=========  ==========  ==========  ========  ===============  ===========  ==========
+
+Every FIFO has one more entry in its head register. Empty fields are not written, but the end of a block always is. ``coder_hold`` rises when the MagSgn, MEL or VLC FIFO holds four fields, and the refinement passes are held at six. A cleanup field is written nine cycles after its quad enters the quad port (input register, seven cleanup stages and the write), the hold takes a cycle to register, and up to four more quads arrive from the cycle it is up, so thirteen quads' fields (seven pairs' for VLC) can follow the fourth. The refinement passes stop issuing pairs while a SigProp or MagRef FIFO holds six fields or more, and up to six pairs are then still in flight, which fills the FIFO exactly. MagSgn, the widest sub-stream, has a third ring slot. At four coders the stream port serves each lane once every eight cycles while all lanes send, and the third slot keeps a dense MagSgn stream making bytes through those waits.
 
 ``ht_coder`` registers the quad port once and feeds both lanes. A block is finished when both packers have their three lengths and both lanes their distortions. The result register then takes them and ``coder_idle`` rises, so the next block can start while the result waits for ``result_ready``.
 
@@ -314,4 +318,4 @@ Port                        Dir   Width   Meaning
 ``chunk_last``              out   2       the last chunk of its sub-stream
 ==========================  ====  ======  ==============================================================
 
-From ``block_start`` to ``result_valid`` a block takes 280 cycles with ``chunk_ready`` high and no gaps, for Laplacian coefficients from about 5 up to 18 coded bits per sample over both lanes (the ``sustained`` and ``highrate`` cases of ``tests/unit/coder``). The last of those cycles go to the distortion totals, which settle through 12-bit segments. A full-scale block (every magnitude 0x7FFF at planes 0 and 1) takes about 1030 cycles even with ``chunk_ready`` high, because its MagSgn bytes alternate between 0xFF and 0x7F and a stuffer takes at most two such bytes per cycle. Nothing is lost in that case, and the bench checks it under long stalls of ``chunk_ready``.
+From ``block_start`` to ``result_valid`` a block takes 280 cycles with ``chunk_ready`` high and no gaps, for Laplacian coefficients from about 5 up to 18 coded bits per sample over both lanes (the ``sustained`` and ``highrate`` cases of ``tests/unit/coder/run.py``, which fail a block that takes more than 300 cycles). The lengths are ready first, and the last of those cycles go to the distortion totals, which settle through 12-bit segments. A full-scale block (every magnitude 0x7FFF at planes 0 and 1) takes about 1030 cycles even with ``chunk_ready`` high, because its MagSgn bytes alternate between 0xFF and 0x7F and a stuffer takes at most two such bytes per cycle. Nothing is lost in that case, and the bench checks it under long stalls of ``chunk_ready``.

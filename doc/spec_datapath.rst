@@ -196,7 +196,7 @@ Port                Dir   Width  Meaning
 Stream egress
 ~~~~~~~~~~~~~
 
-The egress merges the ``2 x NUM_CODERS`` chunk sources onto the ``strm_`` port. Source ``i = 2c + l`` is lane ``l`` of coder ``c``, so the coders' chunk buses concatenate in coder order. A one-hot grant register selects one source, and ``chunk_ready`` is high only for the granted source and only while the skid entry is empty, so it comes straight from flops. After every cycle with room, the grant moves to the next requesting source above the current one, wrapping round, or stays put if none requests. When every source requests, each is served once every ``2 x NUM_CODERS`` cycles and the port carries one chunk per cycle.
+The egress merges the ``2 x NUM_CODERS`` chunk sources onto the ``strm_`` port. Source ``i = 2c + l`` is lane ``l`` of coder ``c``, so the coders' chunk buses concatenate in coder order. A one-hot grant register selects one source, and ``chunk_ready`` is high only for the granted source and only while the skid entry is empty, so it comes straight from flops. After every cycle with room, the grant moves to the next requesting source above the current one, wrapping round, or stays put if none requests. When every source requests, each is served once every ``2 x NUM_CODERS`` cycles and the port carries one chunk per cycle. A lane that waits for its turn goes on coding, because each of its stuffers holds two or three chunks and reports its lengths before they leave (coding specification, Refinement and packer hardware).
 
 The outputs come from a register with one skid entry behind it. The skid entry follows the granted chunk while it is empty and holds it once the output register is full and ``strm_ready`` is low, so ``strm_ready`` only steers the output register and a few control flops. Chunks of one source leave in the order they were taken, so the chunks of a sub-stream stay in byte order. Fields pass through unchanged.
 

@@ -62,11 +62,11 @@ Budgets
 Coder time
 ~~~~~~~~~~
 
-A code-block is 256 quads, one per cycle. The last stripe's refinement (32 stripe columns at two per cycle, 16 cycles), the termination of the five sub-streams and the hand-off of lengths and distortions take at most 44 more, so a coder needs at most 300 cycles per code-block. Four coders then code 4 x 1024 / 300 = 13.65 samples per cycle. 2160p60 4:4:4 needs 3840 x 2160 x 3 x 60 / 156.25 MHz = 9.55 samples per cycle, and two coders (6.8) keep 2160p60 4:2:2 (6.4). The block as built has two coders, so it meets 4:2:2 and misses the 13.6 samples per cycle of four. The input port brings 16 samples per cycle, so it never limits.
+A code-block is 256 quads, one per cycle, and a coder may take at most 300 cycles per code-block. The last stripe's refinement (32 stripe columns at two per cycle, 16 cycles) and the termination of the five sub-streams end before the distortion totals settle, and a coder raises ``coder_idle`` 24 cycles after its last quad. A round of S code-blocks then takes 260 + (S - 1) + 24 cycles from one ``block_start`` to the next, 285 at two coders and 287 at four (bench runs ``test=workload`` and ``test=rates``). Four coders therefore code at least 4 x 1024 / 300 = 13.65 samples per cycle, and 14.27 at 287 cycles a round. 2160p60 4:4:4 needs 3840 x 2160 x 3 x 60 / 156.25 MHz = 9.55 samples per cycle, and two coders (6.8) keep 2160p60 4:2:2 (6.4). The block as built has two coders, so it meets 4:2:2 and misses the 13.6 samples per cycle of four. The input port brings 16 samples per cycle, so it never limits.
 
 A round never mixes windows, so a window of ``n`` code-blocks takes ``ceil(n / 2)`` rounds at two coders, and a window with an odd count codes its last round with one coder idle. At 300 cycles a round such a window runs at 6.83 x n / (n + 1) samples per cycle, which keeps the 6.4 of 2160p60 4:2:2 only from n = 15 up. The built block therefore keeps 4:2:2 for windows with an even count of code-blocks and for odd counts of 15 or more.
 
-The 300 cycles hold while the stream port keeps up. It carries 16 bytes per cycle, and counting the partial last chunk of each of the ten sub-streams of a code-block, the coders stall only above about 8 coded bits per sample over both lanes at four coders, and about 17.5 at the two built. Full-scale code-blocks at low planes (5 to 6 kB over both lanes) exceed that, and then a code-block takes longer than 300 cycles but nothing is lost. The sustained workload uses coefficients at realistic rates, and a full-scale case checks that the stalls lose nothing.
+The 300 cycles hold while the stream port keeps up. It carries one chunk of up to 16 bytes per cycle. A code-block at b coded bits per sample over both lanes makes 128 b bytes, in 8 b full chunks and up to twelve partial ones (five sub-streams and the VLC head in each lane), so a round stays within 300 cycles up to about 8 bits per sample at four coders and about 17.5 at the two built. Below those rates the packers keep coding while a lane waits for the port, and the rounds stay at 285 and 287 cycles (bench runs ``test=rates``, case ``rates_high`` at two coders and ``rates_low`` at four). A lane's MagSgn stuffer makes at most four bytes per cycle, so a lane above about 8 MagSgn bits per sample also stalls the coders. Full-scale code-blocks at low planes (5 to 6 kB over both lanes) exceed both limits, and then a code-block takes longer than 300 cycles but nothing is lost. The sustained workload uses coefficients at realistic rates, and a full-scale case checks that the stalls lose nothing.
 
 Truncation
 ~~~~~~~~~~

@@ -1,10 +1,11 @@
 // Six sub-streams of one lane to tagged chunks of up to 16 bytes.
 //
 // Each coded field goes into its sub-stream's field FIFO, and a stuffer turns
-// the fields into bytes and offers 16-byte chunks straight from its gather
-// buffer. The open MEL and VLC bytes are closed together, fused where their
-// bits do not overlap, and that decision gives Scup, which leaves with VLC
-// bytes 0 and 1 as the VLC head. A round-robin arbiter sends one chunk a cycle.
+// the fields into bytes and offers 16-byte chunks from a ring of slots. The
+// open MEL and VLC bytes are closed together, fused where their bits do not
+// overlap, and that decision gives Scup, which leaves with VLC bytes 0 and 1
+// as the VLC head. An arbiter sends one chunk a cycle, stuffers that would
+// otherwise stall first.
 module byte_packer #(
   parameter bit LANE = 1'b0
 ) (
@@ -62,9 +63,12 @@ module byte_packer #(
   // reached the hold level. The refinement passes stop issuing pairs on
   // refine_ready instead, which leaves six pairs in flight.
   localparam int FIELD_BITS [STREAMS] = '{64, 8, 32, 24, 8};
-  localparam int DEPTH [STREAMS] = '{17, 16, 10, 7, 7};
+  localparam int DEPTH [STREAMS] = '{17, 16, 10, 10, 10};
   localparam int HOLD_LEVEL [STREAMS] = '{4, 4, 4, 0, 0};
-  localparam int REFINE_LEVEL = 2;
+  localparam int REFINE_LEVEL = 5;
+
+  // 16-byte slots of each stuffer's ring, a third one for the widest stream
+  localparam int SLOTS [STREAMS] = '{3, 2, 2, 2, 2};
 
   // Fields of each sub-stream
   logic [63:0] field_bits [STREAMS];
@@ -99,6 +103,8 @@ module byte_packer #(
   logic [127:0] source_data [SOURCES];
   logic [4:0]   source_count [SOURCES];
   logic         source_last [SOURCES];
+  logic         source_urgent [SOURCES];
+  logic         source_behind [SOURCES];
   logic [14:0]  source_tag [SOURCES];
 
   logic         tail_valid [STREAMS];
@@ -118,7 +124,6 @@ module byte_packer #(
   logic [14:0]        block_tags [2];
   logic               next_slot;
   logic [STREAMS-1:0] stuffer_slot;
-  logic               head_pending;
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
     localparam int WORD = FIELD_BITS[s];
@@ -159,32 +164,34 @@ module byte_packer #(
       .MSB_FIRST (s == MEL),
       .HEAD      (s == VLC),
       .ENDING    ((s == MAGSGN) ? 0 : (s == SIGPROP) ? 1 : (s == MAGREF) ? 2 : 3),
-      .WORD      (WORD)
+      .WORD      (WORD),
+      .SLOTS     (SLOTS[s])
     ) u_stuffer (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .word_valid  (head_valid),
-      .word_data   (head_data),
-      .word_count  (head_count),
-      .word_last   (head_last),
-      .word_pop    (head_pop),
-      .start_hold  ((s == VLC) && head_pending),
-      .chunk_valid (source_valid[s]),
-      .chunk_pop   (source_pop[s]),
-      .chunk_data  (source_data[s]),
-      .chunk_count (source_count[s]),
-      .chunk_last  (source_last[s]),
-      .tail_valid  (tail_valid[s]),
-      .tail_value  (tail_value[s]),
-      .tail_mask   (tail_mask[s]),
-      .tail_second (tail_second[s]),
-      .tail_made   (tail_made[s]),
-      .end_valid   (end_valid[s]),
-      .end_emit    (end_emit[s]),
-      .end_byte    (end_byte[s]),
-      .second_byte (second_byte[s]),
-      .total_valid (total_valid[s]),
-      .total_bytes (total_bytes[s])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .word_valid   (head_valid),
+      .word_data    (head_data),
+      .word_count   (head_count),
+      .word_last    (head_last),
+      .word_pop     (head_pop),
+      .chunk_valid  (source_valid[s]),
+      .chunk_pop    (source_pop[s]),
+      .chunk_data   (source_data[s]),
+      .chunk_count  (source_count[s]),
+      .chunk_last   (source_last[s]),
+      .chunk_urgent (source_urgent[s]),
+      .chunk_behind (source_behind[s]),
+      .tail_valid   (tail_valid[s]),
+      .tail_value   (tail_value[s]),
+      .tail_mask    (tail_mask[s]),
+      .tail_second  (tail_second[s]),
+      .tail_made    (tail_made[s]),
+      .end_valid    (end_valid[s]),
+      .end_emit     (end_emit[s]),
+      .end_byte     (end_byte[s]),
+      .second_byte  (second_byte[s]),
+      .total_valid  (total_valid[s]),
+      .total_bytes  (total_bytes[s])
     );
 
     assign source_tag[s] = block_tags[stuffer_slot[s]];
@@ -262,7 +269,8 @@ module byte_packer #(
 
   // MEL and VLC termination: the open bytes fuse when their bits do not
   // overlap, the VLC byte is not the one that carries the low nibble of Scup,
-  // and the result is not 0xFF.
+  // and the result is not 0xFF. A block's termination waits until the VLC
+  // head of the block before has left.
   logic        ending;
   logic        decided;
   logic        mel_emit;
@@ -272,8 +280,10 @@ module byte_packer #(
   logic [11:0] scup;
   logic        fuse;
   logic [7:0]  fused;
+  logic        head_armed;
+  logic        head_pending;
 
-  assign ending = tail_valid[MEL] && tail_valid[VLC];
+  assign ending = tail_valid[MEL] && tail_valid[VLC] && !head_pending;
   assign fused  = tail_value[MEL] | tail_value[VLC];
   assign fuse   = !tail_second[VLC]
                && ((tail_mask[MEL] & tail_mask[VLC]) == 8'd0)
@@ -322,10 +332,11 @@ module byte_packer #(
     end_byte[VLC]  = vlc_last;
   end
 
-  // VLC head: Scup in byte 0 and in the low nibble of byte 1. It waits for
-  // the closing of the VLC stream, which makes byte 1 when nothing else has,
-  // and the VLC stuffer starts no new block until it has left.
-  logic        head_armed;
+  // VLC head: Scup in byte 0 and in the low nibble of byte 1. It is taken
+  // once the VLC stream has closed, which makes byte 1 when nothing else has,
+  // and waits in its own register, so the VLC stuffer goes on with the next
+  // block.
+  logic [15:0] head_word;
   logic [14:0] head_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -349,13 +360,18 @@ module byte_packer #(
     if (decided) begin
       head_tag <= source_tag[VLC];
     end
+    if (head_armed && total_valid[VLC]) begin
+      head_word <= {second_byte[VLC][7:4], scup[3:0], scup[11:4]};
+    end
   end
 
-  assign source_valid[VLC_HEAD] = head_pending;
-  assign source_data[VLC_HEAD]  = {112'd0, second_byte[VLC][7:4], scup[3:0], scup[11:4]};
-  assign source_count[VLC_HEAD] = 5'd2;
-  assign source_last[VLC_HEAD]  = 1'b1;
-  assign source_tag[VLC_HEAD]   = head_tag;
+  assign source_valid[VLC_HEAD]  = head_pending;
+  assign source_data[VLC_HEAD]   = {112'd0, head_word};
+  assign source_count[VLC_HEAD]  = 5'd2;
+  assign source_last[VLC_HEAD]   = 1'b1;
+  assign source_tag[VLC_HEAD]    = head_tag;
+  assign source_urgent[VLC_HEAD] = 1'b0;
+  assign source_behind[VLC_HEAD] = 1'b0;
 
   // Hold and the refinement passes' pace
   always_ff @(posedge clk or negedge rst_n) begin
@@ -374,31 +390,69 @@ module byte_packer #(
     end
   end
 
-  // Round-robin arbiter
+  // Arbiter. Stuffers that cannot go on are served first, then those with
+  // bytes behind their front chunk, since fields pile up behind both. Every
+  // eighth chunk is chosen by plain round robin with a pointer of its own,
+  // so that no source waits longer than 48 chunks. The ranks are registered
+  // to keep them off the path into the stuffers' fill, so a stuffer may keep
+  // its rank for a cycle after it is served.
+  localparam int FAIR_EVERY = 8;
+
+  logic [SOURCES-1:0] offered;
+  logic [SOURCES-1:0] urgent_q;
+  logic [SOURCES-1:0] behind_q;
+  logic [SOURCES-1:0] urgent;
+  logic [SOURCES-1:0] behind;
   logic [SOURCES-1:0] eligible;
-  logic [2:0]         last_served;
+  logic [2:0]         ranked_last;
+  logic [2:0]         fair_last;
+  logic [2:0]         turn;
+  logic               fair_turn;
+  logic [2:0]         ranked_pick;
+  logic [2:0]         fair_pick;
   logic [2:0]         chosen;
   logic               any;
   logic               load_out;
 
-  always_comb begin
-    for (int s = 0; s < SOURCES; s++) begin
-      eligible[s] = source_valid[s];
-    end
-
-    chosen = '0;
-    any    = 1'b0;
+  // The first source in the mask after the last one served
+  function automatic logic [2:0] round_robin(input logic [SOURCES-1:0] mask, input logic [2:0] last);
+    round_robin = '0;
     for (int step = SOURCES; step >= 1; step--) begin
       logic [2:0] candidate;
-      candidate = 3'((32'(last_served) + step) % SOURCES);
-      if (eligible[candidate]) begin
-        chosen = candidate;
-        any    = 1'b1;
+      candidate = 3'((32'(last) + step) % SOURCES);
+      if (mask[candidate]) begin
+        round_robin = candidate;
+      end
+    end
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      urgent_q <= '0;
+      behind_q <= '0;
+    end else begin
+      for (int s = 0; s < SOURCES; s++) begin
+        urgent_q[s] <= source_urgent[s];
+        behind_q[s] <= source_behind[s];
       end
     end
   end
 
-  assign load_out = any && (!chunk_valid || chunk_ready);
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++) begin
+      offered[s] = source_valid[s];
+    end
+    urgent      = offered & urgent_q;
+    behind      = offered & behind_q;
+    eligible    = (urgent != '0) ? urgent : (behind != '0) ? behind : offered;
+    ranked_pick = round_robin(eligible, ranked_last);
+    fair_pick   = round_robin(offered, fair_last);
+  end
+
+  assign fair_turn = (turn == 3'(FAIR_EVERY - 1));
+  assign chosen    = fair_turn ? fair_pick : ranked_pick;
+  assign any       = (offered != '0);
+  assign load_out  = any && (!chunk_valid || chunk_ready);
 
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
@@ -429,14 +483,21 @@ module byte_packer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chunk_valid <= 1'b0;
-      last_served <= 3'(SOURCES - 1);
+      ranked_last <= 3'(SOURCES - 1);
+      fair_last   <= 3'(SOURCES - 1);
+      turn        <= '0;
       chunk_count <= '0;
       chunk_last  <= 1'b0;
       chunk_tag   <= '0;
     end else begin
       if (load_out) begin
         chunk_valid <= 1'b1;
-        last_served <= chosen;
+        turn        <= turn + 1'b1;
+        if (fair_turn) begin
+          fair_last <= chosen;
+        end else begin
+          ranked_last <= chosen;
+        end
         chunk_count <= picked_count;
         chunk_last  <= picked_last;
         chunk_tag   <= {picked_tag[14:11], chosen, LANE, picked_tag[10:0]};

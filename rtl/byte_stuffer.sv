@@ -1,14 +1,15 @@
 // Turns the bit fields of one sub-stream into stuffed bytes and 16-byte chunks.
 //
-// Fields are appended to a window of two field widths, and up to NB bytes leave
-// it per cycle. A byte whose value decides the size of the next one (0xFF
-// forward, above 0x8F backward) ends the cycle's group, so every byte after
-// the first is a plain 8-bit slot and the window shifts by one of 2 x NB
-// amounts. Bytes collect in a gather buffer whose first 16 bytes are offered
-// as the chunk. For the VLC stream (HEAD) byte 0 is never stored and byte 1
-// sits in front of the gather buffer, because both leave later as the VLC
-// head. At the end of a block the open byte is closed by the sub-stream's own
-// rule, or by the MEL/VLC terminator, and the last chunk is offered flagged.
+// Fields are appended to a window of at least two field widths, and up to NB
+// bytes leave it per cycle. A byte whose value decides the size of the next
+// one (0xFF forward, above 0x8F backward) ends the cycle's group, so every
+// byte after the first is a plain 8-bit slot and the window shifts by one of
+// 2 x NB amounts. Bytes go into a ring of 16-byte slots whose oldest slot is
+// offered as the chunk, so bytes keep coming while a chunk waits. At the end
+// of a block the open byte is closed by the sub-stream's own rule, or by the
+// MEL/VLC terminator, the length is reported, and the next block starts in
+// the slot after the last chunk. For the VLC stream (HEAD) bytes 0 and 1 are
+// never stored, because both leave later as the VLC head.
 module byte_stuffer #(
   parameter int NB = 4,
   parameter bit BACKWARD = 1'b0,
@@ -16,6 +17,7 @@ module byte_stuffer #(
   parameter bit HEAD = 1'b0,
   parameter int ENDING = 0,
   parameter int WORD = 64,
+  parameter int SLOTS = 2,
   localparam int WORD_COUNT_BITS = $clog2(WORD + 1)
 ) (
   input  logic         clk,
@@ -27,12 +29,13 @@ module byte_stuffer #(
   input  logic                       word_last,
   output logic                       word_pop,
 
-  input  logic         start_hold,
   output logic         chunk_valid,
   input  logic         chunk_pop,
   output logic [127:0] chunk_data,
   output logic [4:0]   chunk_count,
   output logic         chunk_last,
+  output logic         chunk_urgent,
+  output logic         chunk_behind,
 
   output logic         tail_valid,
   output logic [7:0]   tail_value,
@@ -48,27 +51,32 @@ module byte_stuffer #(
   output logic [11:0]  total_bytes
 );
 
-  localparam int SKIP = HEAD ? 1 : 0;
-  localparam int FULL = 16 + SKIP;
-  localparam int BUFFER = FULL + NB;
-  localparam int WINDOW = 2 * WORD;
+  // A word is loaded while the window has room for it behind the bits held.
+  // Narrow words get a window of a word and NB + 1 bytes, so that a run of
+  // full words still loads one every cycle.
+  localparam int WINDOW = WORD + ((WORD > 8 * NB + 8) ? WORD : 8 * NB + 8);
+  localparam int SIZE = 16 * SLOTS;
+  localparam int SLOT_BITS = (SLOTS > 2) ? 2 : 1;
   localparam logic [1:0] INIT = 2'd0;
   localparam logic [1:0] RUN = 2'd1;
   localparam logic [1:0] TAIL = 2'd2;
-  localparam logic [1:0] FLUSH = 2'd3;
 
-  logic [1:0]          state;
-  logic [WINDOW-1:0]   window;
-  logic [7:0]          avail;
-  logic [7:0]          load_offset;
-  logic                prev;
-  logic                got_last;
-  logic                reported;
-  logic [11:0]         made;
-  logic [2:0]          emitted;
-  logic [11:0]         made_now;
-  logic [8*BUFFER-1:0] gather;
-  logic [4:0]          fill;
+  logic [1:0]           state;
+  logic [WINDOW-1:0]    window;
+  logic [7:0]           avail;
+  logic [7:0]           load_offset;
+  logic                 prev;
+  logic                 got_last;
+  logic                 closed;
+  logic                 second_due;
+  logic [11:0]          made;
+  logic [2:0]           emitted;
+  logic [11:0]          made_now;
+  logic [7:0]           ring [SIZE];
+  logic [SLOT_BITS-1:0] front;
+  logic [5:0]           fill;
+  logic                 last_pending;
+  logic [5:0]           last_count;
 
   function automatic logic [7:0] reverse8(input logic [7:0] value);
     for (int i = 0; i < 8; i++) begin
@@ -111,26 +119,30 @@ module byte_stuffer #(
     end
   end
 
-  // Bytes this cycle. A full chunk stops the bytes until it has left, so
-  // taking a chunk never steers the byte count.
-  logic       room;
-  logic [2:0] run_count;
-  logic       stop;
+  // Bytes this cycle, as many as the ring has space for. The space comes
+  // from registers, so taking a chunk never steers the byte count.
+  logic          room;
+  logic [NB-1:0] space;
+  logic [2:0]    run_count;
+  logic          stop;
 
-  assign room = (fill < 5'(FULL));
+  assign room = (fill < 6'(SIZE));
 
   always_comb begin
+    for (int k = 0; k < NB; k++) begin
+      space[k] = (fill + 6'(k) < 6'(SIZE));
+    end
     run_count = '0;
     stop      = 1'b0;
     for (int k = 0; k < NB; k++) begin
-      if (!stop && complete[k]) begin
+      if (!stop && complete[k] && space[k]) begin
         run_count = 3'(k + 1);
         stop      = hazard[k];
       end else begin
         stop = 1'b1;
       end
     end
-    if (!room || state != RUN) begin
+    if (state != RUN) begin
       run_count = '0;
     end
   end
@@ -147,7 +159,7 @@ module byte_stuffer #(
   logic [7:0]        avail_kept [NB + 1];
   logic [7:0]        avail_filled [NB + 1];
 
-  assign load     = (state == RUN) && !got_last && word_valid && (avail <= 8'(WORD));
+  assign load     = (state == RUN) && !got_last && word_valid && (avail <= 8'(WINDOW - WORD));
   assign word_pop = load;
   // The load shifter has its own copy of the count, which keeps the
   // count's fanout low on the loop through the byte select.
@@ -211,19 +223,22 @@ module byte_stuffer #(
     endcase
   end
 
-  assign tail_valid  = (state == TAIL) && room;
+  // A block closes once the last chunk of the block before has left, so the
+  // ring never holds two block ends. It also waits until the last bytes are
+  // in the count, so the terminator reads made itself and the count's adder
+  // stays off the path to Scup.
+  assign tail_valid  = (state == TAIL) && room && !last_pending && (emitted == 3'd0);
   assign tail_value  = value[0];
   assign tail_mask   = MSB_FIRST ? (8'hFF << ((prev ? 4'd7 : 4'd8) - 4'(avail[2:0])))
                                  : ((8'd1 << avail[2:0]) - 8'd1);
-  // The count of bytes made trails by a cycle, off the path of the byte count.
+  assign tail_second = (made == 12'd1);
+  assign tail_made   = made;
   assign made_now    = made + 12'(emitted);
-  assign tail_second = (made_now == 12'd1);
-  assign tail_made   = made_now;
 
   logic closing;
   assign closing = tail_valid && ((ENDING != 3) || end_valid);
 
-  // Bytes into the gather buffer
+  // Bytes into the ring
   logic [2:0]      emit_count;
   logic [7:0]      emit [NB];
 
@@ -238,77 +253,128 @@ module byte_stuffer #(
     end
   end
 
-  logic                full_pop;
-  logic                last_pop;
-  logic [8*BUFFER-1:0] gather_next;
+  // VLC byte 1 goes to the head register instead of the ring.
+  logic            drop_first;
+  logic [2:0]      store_count;
+  logic [7:0]      store [NB];
 
-  assign full_pop = chunk_pop && (state != FLUSH);
-  assign last_pop = chunk_pop && (state == FLUSH);
+  assign drop_first = HEAD && second_due && (emit_count != 3'd0);
 
   always_comb begin
-    gather_next = full_pop ? (gather >> 128) : gather;
-    for (int i = 0; i < BUFFER; i++) begin
-      for (int k = 0; k < NB; k++) begin
-        if ((5'(i) == fill + 5'(k)) && (3'(k) < emit_count)) begin
-          gather_next[8*i +: 8] = emit[k];
-        end
+    store_count = drop_first ? (emit_count - 3'd1) : emit_count;
+    for (int k = 0; k < NB; k++) begin
+      store[k] = emit[k];
+      if (drop_first && k + 1 < NB) begin
+        store[k] = emit[k + 1];
       end
     end
   end
 
-  // VLC byte 1, kept for the head
   always_ff @(posedge clk) begin
-    if (HEAD && made_now == 12'd1 && emit_count != 3'd0) begin
+    if (drop_first) begin
       second_byte <= emit[0];
     end
   end
 
-  // Chunks
-  logic [127:0] used_bytes;
-  logic [127:0] front;
+  // fill counts the bytes from the start of the front slot. A byte's place
+  // in the ring depends on registers only, and a chunk taken in the same
+  // cycle just moves the front on.
+  function automatic int place(input logic [SLOT_BITS-1:0] first, input int offset);
+    return 16 * ((int'(first) + offset / 16) % SLOTS) + offset % 16;
+  endfunction
 
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      used_bytes[8*i +: 8] = (5'(i + SKIP) < fill) ? 8'hFF : 8'h00;
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < NB; k++) begin
+      if (3'(k) < store_count) begin
+        ring[place(front, int'(fill) + k)] <= store[k];
+      end
     end
   end
 
-  assign front       = gather[8*SKIP +: 128];
-  assign chunk_valid = (state == FLUSH) || !room;
-  assign chunk_data  = (state == FLUSH) ? (front & used_bytes) : front;
-  assign chunk_count = (state == FLUSH) ? (fill - 5'(SKIP)) : 5'd16;
-  assign chunk_last  = (state == FLUSH);
+  logic [5:0] stored_fill;
+  logic [5:0] filled;
 
-  // The length is known once the closing byte is made, ahead of the last chunk.
-  assign total_valid = (state == FLUSH) && !reported;
+  assign stored_fill = fill + 6'(store_count);
+  assign filled      = chunk_pop ? (stored_fill - 6'd16) : stored_fill;
+
+  // Chunks. The last chunk of a block holds last_count bytes of the front
+  // slot, and the next block starts in the slot behind it.
+  logic [127:0] front_bytes;
+  logic [127:0] used_bytes;
+  logic         last_front;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      front_bytes[8*i +: 8] = ring[i];
+      for (int s = 1; s < SLOTS; s++) begin
+        if (front == SLOT_BITS'(s)) begin
+          front_bytes[8*i +: 8] = ring[16*s + i];
+        end
+      end
+      used_bytes[8*i +: 8] = (6'(i) < last_count) ? 8'hFF : 8'h00;
+    end
+  end
+
+  assign last_front  = last_pending && (last_count <= 6'd16);
+  assign chunk_valid = last_pending || (fill >= 6'd16);
+  assign chunk_data  = last_front ? (front_bytes & used_bytes) : front_bytes;
+  assign chunk_count = last_front ? last_count[4:0] : 5'd16;
+  assign chunk_last  = last_front;
+
+  // The packer serves a stuffer first that cannot go on (urgent) or that
+  // holds bytes behind its front chunk (behind).
+  assign chunk_urgent = !space[NB-1] || ((state == TAIL) && last_pending);
+  assign chunk_behind = (fill > 6'd16);
+
+  // The length is known once the closing byte is made.
+  assign total_valid = closed;
   assign total_bytes = made_now;
 
   // State
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state       <= INIT;
-      window      <= '0;
-      avail       <= '0;
-      load_offset <= '0;
-      prev        <= 1'b0;
-      got_last    <= 1'b0;
-      reported    <= 1'b0;
-      made        <= '0;
-      emitted     <= '0;
-      fill        <= '0;
+      state        <= INIT;
+      window       <= '0;
+      avail        <= '0;
+      load_offset  <= '0;
+      prev         <= 1'b0;
+      got_last     <= 1'b0;
+      closed       <= 1'b0;
+      second_due   <= 1'b0;
+      made         <= '0;
+      emitted      <= '0;
+      front        <= '0;
+      fill         <= '0;
+      last_pending <= 1'b0;
+      last_count   <= '0;
     end else begin
-      if (last_pop) begin
-        fill <= '0;
-      end else if (full_pop) begin
-        fill <= fill - 5'd16;
-      end else begin
-        fill <= fill + 5'(emit_count);
-      end
       emitted <= emit_count;
       made    <= made + 12'(emitted);
-      if (total_valid) begin
-        reported <= 1'b1;
+      closed  <= closing;
+      if (drop_first) begin
+        second_due <= 1'b0;
       end
+
+      // Ring and the pending block end. A closed block's bytes are padded
+      // to whole slots.
+      if (chunk_pop) begin
+        front <= (front == SLOT_BITS'(SLOTS - 1)) ? '0 : front + 1'b1;
+      end
+      if (closing) begin
+        last_pending <= 1'b1;
+        last_count   <= filled;
+        fill         <= (filled == 6'd0) ? 6'd16 : ((filled + 6'd15) & 6'h30);
+      end else begin
+        fill <= filled;
+        if (chunk_pop && last_pending) begin
+          if (last_count <= 6'd16) begin
+            last_pending <= 1'b0;
+          end else begin
+            last_count <= last_count - 6'd16;
+          end
+        end
+      end
+
       case (state)
         INIT: begin
           window      <= HEAD ? WINDOW'(4'hF) : '0;
@@ -316,12 +382,10 @@ module byte_stuffer #(
           load_offset <= HEAD ? 8'd4 : 8'd0;
           prev        <= BACKWARD;
           got_last    <= 1'b0;
-          reported    <= 1'b0;
+          second_due  <= HEAD;
           // VLC byte 0 carries only Scup and is counted without being stored
           made        <= HEAD ? 12'd1 : 12'd0;
-          if (!start_hold) begin
-            state <= RUN;
-          end
+          state       <= RUN;
         end
         RUN: begin
           window      <= window_next;
@@ -337,20 +401,18 @@ module byte_stuffer #(
         end
         TAIL: begin
           if (closing) begin
-            state <= FLUSH;
+            state <= INIT;
           end
         end
         default: begin
-          if (last_pop) begin
-            state <= INIT;
-          end
+          state <= INIT;
         end
       endcase
     end
   end
 
-  always_ff @(posedge clk) begin
-    gather <= gather_next;
+  if (SLOTS < 2 || SLOTS > 3) begin : g_slots_check
+    $error("byte_stuffer: SLOTS must be 2 or 3");
   end
 
 endmodule

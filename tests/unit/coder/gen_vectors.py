@@ -86,8 +86,8 @@ def edge_case(rng):
     return blocks
 
 
-def write_case(handle, name, blocks, gap, ready, result_ready):
-    handle.write(f"case {name} {gap} {ready} {result_ready} {len(blocks)}\n")
+def write_case(handle, name, blocks, gap, ready, result_ready, limit):
+    handle.write(f"case {name} {gap} {ready} {result_ready} {len(blocks)} {limit}\n")
     for index, (samples, plane0, plane1) in enumerate(blocks):
         window = (index // 7) % 4
         subband = index % 4
@@ -117,17 +117,18 @@ def main():
     rng = np.random.default_rng(args.seed)
 
     os.makedirs(args.out, exist_ok=True)
+    # Last field: the most cycles a block may take from block_start to its result, 0 for no limit
     cases = {
-        "edges": (edge_case(rng), 0.2, 0.7, 0.8),
-        "random": (random_case(rng, args.blocks), 0.3, 0.6, 0.5),
-        "stress": (random_case(rng, args.blocks // 2), 0.05, 0.15, 0.3),
-        "fullscale": (full_scale_case(rng, 3), 0.0, 0.05, 0.3),
-        "sustained": (sustained_case(rng, args.blocks), 0.0, 1.0, 1.0),
-        "highrate": (high_rate_case(rng, args.blocks // 4), 0.0, 1.0, 1.0),
+        "edges": (edge_case(rng), 0.2, 0.7, 0.8, 0),
+        "random": (random_case(rng, args.blocks), 0.3, 0.6, 0.5, 0),
+        "stress": (random_case(rng, args.blocks // 2), 0.05, 0.15, 0.3, 0),
+        "fullscale": (full_scale_case(rng, 3), 0.0, 0.05, 0.3, 0),
+        "sustained": (sustained_case(rng, args.blocks), 0.0, 1.0, 1.0, 300),
+        "highrate": (high_rate_case(rng, args.blocks // 4), 0.0, 1.0, 1.0, 300),
     }
-    for name, (blocks, gap, ready, result_ready) in cases.items():
+    for name, (blocks, gap, ready, result_ready, limit) in cases.items():
         with open(os.path.join(args.out, f"{name}.txt"), "w") as handle:
-            write_case(handle, name, blocks, gap, ready, result_ready)
+            write_case(handle, name, blocks, gap, ready, result_ready, limit)
         print(f"{name}: {len(blocks)} blocks")
 
 

@@ -31,6 +31,7 @@ struct Block {
 struct Case {
   std::string name;
   double gap = 0, ready = 1, result_ready = 1;
+  uint64_t limit = 0;
   std::vector<Block> blocks;
 };
 
@@ -51,7 +52,7 @@ Case read_case(const char *path) {
   size_t count = 0;
   while (in >> word) {
     if (word == "case") {
-      in >> c.name >> c.gap >> c.ready >> c.result_ready >> count;
+      in >> c.name >> c.gap >> c.ready >> c.result_ready >> count >> c.limit;
       c.blocks.reserve(count);
     } else if (word == "block") {
       c.blocks.emplace_back();
@@ -312,9 +313,14 @@ int main(int argc, char **argv) {
   {
     uint64_t worst = 0, total = 0;
     for (size_t b = 0; b < c.blocks.size(); b++) {
+      if (done_cycle[b] < start_cycle[b]) continue;
       uint64_t span = done_cycle[b] - start_cycle[b];
       worst = std::max(worst, span);
       total += span;
+      if (c.limit && span > c.limit) {
+        fail("block " + std::to_string(c.blocks[b].index) + " took " + std::to_string(span) + " cycles, more than " +
+             std::to_string(c.limit));
+      }
     }
     double bits = 0;
     for (const Block &b : c.blocks) bits += 8.0 * (b.lane[0].length[2] + b.lane[1].length[2]) / 1024.0;
