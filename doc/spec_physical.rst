@@ -291,6 +291,12 @@ Exceptions
    * - The same bound from ``rst_n`` and ``host_rst_n``
      - func, bist
      - Asserted asynchronously and released through ``reset_sync``, so they have no input delay.
+   * - ``set_max_delay 5.6`` from the second stage of each reset synchronizer
+     - flow only
+     - Each tree must release its flops within a core period, a recovery check in func and bist. The
+       repairs work on the trees as this bound, which leaves 0.8 ns for the recovery time, the
+       uncertainty and the clock spread, and on the recovery checks alone left the coders' trees
+       up to 1.3 ns over the period.
    * - ``set_max_delay 13.5`` from ``scan_en``
      - flow only
      - ``scan_en`` is held low in every mode but shift, so the flow bounds it as shift does rather than at
