@@ -203,6 +203,21 @@ def cell_at(chains, chain_depths, chain, unload_cycle):
     return None
 
 
+def read_listed(path):
+    """Faults that the project lists as misses, one 'INSTANCE.PIN VALUE' a line."""
+    listed = {}
+    with open(path) as handle:
+        for line in handle:
+            line = line.split("#")[0].strip()
+            if not line:
+                continue
+            words = line.split()
+            if len(words) != 2 or words[1] not in "01":
+                sys.exit(f"{path}: bad line '{line}', INSTANCE.PIN VALUE expected")
+            listed[" ".join(words)] = False
+    return listed
+
+
 def check(args):
     # A fault counts as detected on a bit that is 0 in one run and 1 in the other; unknown
     # bits, such as those the SRAMs give, count for nothing
@@ -213,6 +228,7 @@ def check(args):
     good, good_seen = read_capture(args.good, cycles, sites)
     failures = 0
     lines = []
+    listed = read_listed(args.listed) if args.listed else {}
 
     # In the fault-free run the gates must see the hold each load set
     for load in range(LOADS):
@@ -260,16 +276,27 @@ def check(args):
         local = not (site["pin"] == "SCE" and value == "0")
         detected = sum(windows) > 0
         ok = detected and (not local or not elsewhere)
-        if not ok:
-            failures += 1
+        key = f"{site['instance']}.{site['pin']} {value}"
         note = ""
         if not detected:
             note = "  not detected"
         elif local and elsewhere:
             note = "  differences outside the gated unit: " + "; ".join(elsewhere[:4])
+        if key in listed:
+            verdict = "LISTED MISS" if not ok else "FAIL  listed as a miss but detected"
+            listed[key] = True
+            ok = not ok
+        else:
+            verdict = "detected" if ok else "FAIL"
+        if not ok:
+            failures += 1
         lines.append(f"{number:>4}  {site['instance'] + '.' + site['pin']:<36} {value:>5}  "
                      + "  ".join(f"{count:>6}" for count in windows)
-                     + f"  {len(elsewhere):>5}  " + ("detected" if ok else "FAIL") + note)
+                     + f"  {len(elsewhere):>5}  " + verdict + note)
+    for key, seen in listed.items():
+        if not seen:
+            lines.append(f"FAIL  listed miss {key} was not run")
+            failures += 1
 
     lines.append(f"{len(args.faulty)} faults, {failures} failures")
     report = "\n".join(lines) + "\n"
@@ -300,6 +327,7 @@ def main():
     step.add_argument("good")
     step.add_argument("faulty", nargs="+", help="SITE:VALUE:CAPTURE")
     step.add_argument("--report")
+    step.add_argument("--listed", help="faults listed as misses")
 
     args = parser.parse_args()
     if args.command == "instrument":
