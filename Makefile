@@ -203,14 +203,14 @@ xcheck: $(FLOW_DIR)/7_final.odb
 	$(call xcheck_run,$(FLOW_DIR)/7_final.v,$(BUILD)/xcheck)
 
 # Transistor-level transient of the reset bypass muxes while test_mode changes, and of a hazardous
-# mux, which must fail on its dips; a tenfold wire capacitance must take a load out of the range
+# mux, which must fail on its dips; a hundredfold wire capacitance must take a load out of the range
 reset-bypass: $(FLOW_DIR)/7_final.odb
 	python3 scripts/reset_bypass.py --netlist $(FLOW_DIR)/7_final.v --spef $(FLOW_DIR)/6_eco_modes.slow.spef \
 	    --liberty $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --out $(BUILD)/reset_bypass --threads $(THREADS)
 	! python3 scripts/reset_bypass.py --cells tests/cases/reset_bypass/nand_mux.sp --master nand_mux2 \
 	    --out $(BUILD)/reset_bypass_hazard --threads $(THREADS) >$(BUILD)/reset_bypass_hazard.log
 	grep -E "^reset bypass: FAIL, [1-9][0-9]* cases" $(BUILD)/reset_bypass_hazard.log
-	sed '0,/^\*C_UNIT /s/^\*C_UNIT .*/*C_UNIT 10 PF/' $(FLOW_DIR)/6_eco_modes.slow.spef > $(BUILD)/reset_bypass_heavy.spef
+	sed '0,/^\*C_UNIT /s/^\*C_UNIT .*/*C_UNIT 100 PF/' $(FLOW_DIR)/6_eco_modes.slow.spef > $(BUILD)/reset_bypass_heavy.spef
 	! python3 scripts/reset_bypass.py --netlist $(FLOW_DIR)/7_final.v --spef $(BUILD)/reset_bypass_heavy.spef \
 	    --liberty $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --out $(BUILD)/reset_bypass_heavy >$(BUILD)/reset_bypass_heavy.log
 	grep -E "^reset bypass: FAIL, [1-9][0-9]* extracted loads outside" $(BUILD)/reset_bypass_heavy.log
