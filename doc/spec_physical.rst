@@ -267,7 +267,8 @@ fan-out limit is 8. The port budgets are shares of the port's clock outside the 
 ``coef_*``, 45% for ``strm_*``, ``dec_*`` and ``bud_*``, 50% of ``host_clk`` for ``host_*``, and 40%
 for the TAP pins on ``tck`` and the scan pins on ``clk``. ``trst_n`` is timed against ``tck`` in
 every mode. In shift and capture, where ``test_mode`` bypasses ``reset_sync``, ``rst_n`` and
-``host_rst_n`` are timed the same way against ``clk`` and ``host_clk``, with 40% outside.
+``host_rst_n`` are timed the same way, ``rst_n`` against ``clk`` with 40% outside and ``host_rst_n``
+against ``host_clk`` with the register port's 50%.
 
 Exceptions
 ~~~~~~~~~~

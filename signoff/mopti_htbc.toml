@@ -74,6 +74,13 @@ from = ["u_mbist.result_fail_q", "u_mbist.result_first_q", "u_mbist.result_map_q
 to = ["u_tap.dr_shift_q"]
 reason = "the BIST results load once, with done, and hold until the next run ends, and the TAP captures them behind the synchronized done"
 
+# In shift and capture the tester drives rst_n straight to the flops, timed against clk with the
+# scan pins' share outside
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift", "capture"]
+input_pct = [0.0, 40.0]
+
 # Scan and its lockup latches are added in the layout
 [[inserted]]
 hold = { scan_en = 0 }
