@@ -11,6 +11,7 @@ parser.add_argument("--port", default="strm_valid")
 parser.add_argument("--clock", default="clk")
 parser.add_argument("--load", type=float, default=0.020, help="output load in pF, as the port constraints set")
 parser.add_argument("--tolerance", type=float, default=0.03, help="largest relative difference")
+parser.add_argument("--listed", help="ports whose arc is a listed miss, one a line")
 args = parser.parse_args()
 
 
@@ -117,6 +118,19 @@ for edge, kind in (("rise", "cell_rise"), ("fall", "cell_fall")):
     difference = abs(model - timer) / timer
     worst = max(worst, difference)
     print(f"{args.clock} to {args.port} {edge}: view {model:.4f} ns, timer {timer:.4f} ns, {100 * difference:.2f}%")
+listed = set()
+if args.listed:
+    try:
+        with open(args.listed) as handle:
+            listed = {line.split("#")[0].strip() for line in handle} - {""}
+    except OSError as error:
+        fail(str(error))
 if worst > args.tolerance:
-    fail(f"the view differs from the timer by {100 * worst:.2f}%, more than {100 * args.tolerance:.1f}%")
+    message = f"the view differs from the timer by {100 * worst:.2f}%, more than {100 * args.tolerance:.1f}%"
+    if args.port in listed:
+        print(f"LISTED MISS  {message}")
+        sys.exit(0)
+    fail(message)
+if args.port in listed:
+    fail(f"{args.port} is listed as a miss but agrees within {100 * args.tolerance:.1f}%")
 print(f"PASS  the view agrees with the timer within {100 * args.tolerance:.1f}%")
