@@ -284,8 +284,8 @@ The clock gates on the coders were reviewed by a reader given only the requireme
      - With ``test_mode`` forcing the enable, a stuck-at fault on the enable could not be tested.
      - low
      - Removed with E2: ``dp_hold`` comes from scan flops.
-     - ``make scan-capture``: two scan loads that open and then close every clock gate, each followed by one capture clock, on the final netlist, once without a fault and once with each pin of the three gates (both coders' and the BIST controller's) stuck at 0 and at 1 (run 020); no pattern generation for the rest of the block
-     - pass on 016: the enable stuck at 0 and at 1 on each gate is detected at a capture, with every differing bit of that capture in the gated unit; the test enable stuck at 1 likewise, and stuck at 0 in the shift
+     - ``make scan-capture``: two scan loads that open the BIST controller's gate and close the coders', then the other way round, each followed by one capture clock, on the final netlist, once without a fault and once with each pin of the three gates (both coders' and the BIST controller's) stuck at 0 and at 1 (run 020); no pattern generation for the rest of the block
+     - partly on 023: the enable stuck at 0 and at 1 on each gate is detected at a capture, with every differing bit of that capture in the gated unit, and the test enable stuck at 1 likewise; the test enable stuck at 0 is detected in the shift on coder 0's gate and the BIST controller's, and not on coder 1's, a listed miss (all twelve passed on 016)
    * - E4
      - Each coder tree starts behind its gate, and the skew against the free branches may cost hold, port budgets or port skew.
      - medium

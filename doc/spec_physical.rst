@@ -208,13 +208,13 @@ simulation counts each chain's cycles from the clock edges of its cells.
 ==============================  ===================================
 Figure                          Value
 ==============================  ===================================
-Scan flops                      36,975
-Chain length                    2,310 to 2,311
-Lockup latches                  3, all in chain 2
-Mean hop between scan flops     16.7 um
+Scan flops                      40,649
+Chain length                    2,540 to 2,541
+Lockup latches                  2, both in chain 2
+Mean hop between scan flops     16.5 um
 ==============================  ===================================
 
-The figures are those of layout 012e. The chain order and lengths are written to
+The figures are those of layout 023. The chain order and lengths are written to
 ``build/flow/3_place.chains`` and handed off in ``handoff/scan_chains.txt``, one line per chain
 (number, length, lockups) followed by its cells from ``scan_in`` to ``scan_out``. ``scan_en`` gets a
 buffer tree from the design-rule repair (fan-out 8). Its pin stands beside the TAP pins, because in
