@@ -74,3 +74,30 @@ Static drop, shift and BIST        fail: 2.13% (VSS) in shift and 2.82% (VSS) in
 The drop was 1.39% and 1.64% on layout 016. Its worst pins are clock buffers near the west edge,
 700 um from the nearest tap, and the cause was not found in this run. The sign-off's ``ir``
 check of the func workload is the one that binds (see the README).
+
+Sign-off groups on the layout
+-----------------------------
+
+=====================================  ==============================================================
+Group                                  Result
+=====================================  ==============================================================
+timing                                 slack fails only the recovery of ``rst_n`` in capture
+                                       (-2.46 ns slow, -0.21 ns typical, now pending); setup +0.013 ns,
+                                       hold +0.111 ns, removal +0.083 ns; clocks, electrical,
+                                       parasitics, corners, constrained and exceptions pass
+sdc                                    failed: ``host_rst_n`` at 40% against the locked 50% of
+                                       ``host_*``, and no port entry for ``rst_n``; mended by
+                                       commit 7f2245f, after which the mode ECO gives the same DEF and
+                                       the early run's ``sdc`` passes 44 of 44
+placement, macros, grid, routing,      pass; power 393.38 mW, wire length 14.4 m
+antenna, power, ir
+drc                                    started, not finished when this record was written
+lvs, size, equiv, rtl, structure,      not run on this layout
+crossings, gatesim, goals, record
+=====================================  ==============================================================
+
+The hand-off check (``make handoff-check``) fails on this layout: the slow view's ``clk`` to
+``strm_valid`` arc reads 3.188 ns rise and 3.149 ns fall against 3.371 and 3.328 ns from the timer
+on sign-off's parasitics, 5.4% below, where the trial layout of run 022 gave 2.1%. Reading the
+table at the port's load plus the pin's own 23 fF closes only 0.6% of it. The cause was not found,
+and the port stands as a listed miss in ``tests/cases/handoff/misses.txt``.

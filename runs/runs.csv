@@ -40,3 +40,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 019_reset_bypass_transient,own,-,-,-,-,-,-,d06c82d
 020_clock_gate_faults_by_scan_capture,own,-,-,-,-,-,-,b82f473
 021_reset_bypass_loads,own,-,-,-,-,-,-,41a7d7a
+022_handoff_extraction_lockups_and_test_resets,signoff,-,-,-,-,-,-,d718cf7
+023_throughput_rtl_layout,signoff,0.013,-,0.083,-,0,6116397,dd440cc
