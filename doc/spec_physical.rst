@@ -28,13 +28,13 @@ narrow halos inside the channels and the rows there count as free. ``flow/floorp
 =============================================  =====================
 Quantity                                       Value
 =============================================  =====================
-Cells after synthesis (``NUM_CODERS`` = 2)     195,366
-Flops, all but 9 swapped to scan flops         36,984
-Cell area with scan flops                      3,761,915 um2
+Cells after synthesis (``NUM_CODERS`` = 2)     216,138
+Flops, all but 9 swapped to scan flops         40,658
+Cell area with scan flops                      4,148,611 um2
 SRAM area with halos                           2,030,017 um2
-Core area                                      8,084,607 um2
-Die                                            3,646.72 x 2,281.54 um
-Starting utilization                           62.1%
+Core area                                      8,726,770 um2
+Die                                            3,787.84 x 2,368.48 um
+Starting utilization                           61.9%
 =============================================  =====================
 
 These are the figures of the frozen RTL (see RTL freeze below), with the streets between the slope
@@ -312,25 +312,21 @@ which drives that bank's ``A_BIST_EN``, so mode ``bist`` holds all twenty at 1.
 RTL freeze
 ----------
 
-The RTL is frozen at commit c525f51 with ``NUM_CODERS`` = 2. Later RTL changes need a reason from a
-report, a review or a failing test. One has followed for review finding D4 (commit 3886d63): the
-synchronized BIST start request holds the datapath too. A second (commit 7eaa318) stops the
-coders' clocks during a BIST run, for the BIST drop of the project's check (run 013), and adds two
-clock gates of 30.8 um2 each. It took the cell area to 3,761,532 um2,
-which derives a die one site narrower, and the floorplan keeps the frozen outline below. A third
-(commit b1c723f) counts the cleanup pass's ``s3_therm`` array from bit 0 rather than 1, with no
-change of logic or area, because the sign-off's ``rtl`` check named the array's bits from 0 and
-paired 344 registers with the wrong RTL bits (run 015). The
-outline that follows from the frozen RTL, for the limits:
+The RTL was frozen at commit c525f51 with ``NUM_CODERS`` = 2, and later RTL changes need a reason
+from a report, a review or a failing test. The BIST hold of review finding D4 (commit 3886d63), the
+coders' clock gates (commit 7eaa318, run 013) and the renamed ``s3_therm`` array (commit b1c723f,
+run 015) kept the outline. The mends of commit 658da46 (coder time at high coded rates, live
+windows, the BIST hold with TCK stopped) added 10.6% of cells and moved the derived die 3.9%, more
+than the floorplan's 1%, so the outline was derived again (run 023):
 
 =============================================  ================================================
 Quantity                                       Value
 =============================================  ================================================
-Standard-cell area, scan flops counted         3,761,915 um2 (195,366 cells)
-Die at 62% starting utilization and 1.6:1      3,646.72 x 2,281.54 um, core from (20.16, 22.68) um
-VDD taps on TopMetal1 (x, y in um)             (880.16, 570.38), (2,780.16, 570.38),
-                                               (1,780.16, 1,140.77), (880.16, 1,711.15),
-                                               (2,780.16, 1,711.15)
+Standard-cell area, scan flops counted         4,148,611 um2 (216,138 cells)
+Die at 62% starting utilization and 1.6:1      3,787.84 x 2,368.48 um
+VDD taps on TopMetal1 (x, y in um)             (980.16, 592.12), (2,880.16, 592.12),
+                                               (1,880.16, 1,184.24), (980.16, 1,776.36),
+                                               (2,880.16, 1,776.36)
 VSS taps on TopMetal1                          20 um west of each VDD tap, at the same height
 =============================================  ================================================
 
