@@ -91,7 +91,9 @@ sdc                                    failed: ``host_rst_n`` at 40% against the
                                        the early run's ``sdc`` passes 44 of 44
 placement, macros, grid, routing,      pass; power 393.38 mW, wire length 14.4 m
 antenna, power, ir
-drc                                    started, not finished when this record was written
+drc                                    stopped by the out-of-memory handler (its own process, 8 GB,
+                                       with the timing and physical groups and the hand-off views
+                                       beside it), not judged
 lvs, size, equiv, rtl, structure,      not run on this layout
 crossings, gatesim, goals, record
 =====================================  ==============================================================
