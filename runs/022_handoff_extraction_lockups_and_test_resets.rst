@@ -2,8 +2,8 @@
 =====================================================================
 
 These runs took the RTL of commit 88b3d4c through the flow of commits 524c0fb, 4eee134 and
-d718cf7 at eight threads, to try the three flow changes before the RTL changes of the same
-issue. Sign-off's ``timing`` group ran on each layout on its own (``--only timing``).
+d718cf7 at eight threads, to try the three flow changes before the RTL changes of run 023.
+Sign-off's ``timing`` group ran on each layout on its own (``--only timing``).
 
 Hand-off extraction
 -------------------
