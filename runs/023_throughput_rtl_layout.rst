@@ -94,8 +94,9 @@ antenna, power, ir
 drc                                    stopped by the out-of-memory handler (its own process, 8 GB,
                                        with the timing and physical groups and the hand-off views
                                        beside it), not judged
-lvs, size, equiv, rtl, structure,      not run on this layout
-crossings, gatesim, goals, record
+size, structure, equiv, crossings      pass
+rtl, lvs                               stopped before they finished, to keep memory for ``sdc``
+gatesim, goals, record                 not run on this layout
 =====================================  ==============================================================
 
 The hand-off check (``make handoff-check``) fails on this layout: the slow view's ``clk`` to
