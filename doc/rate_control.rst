@@ -93,7 +93,7 @@ A result whose buffer still holds an older window cannot be taken. Its coder wai
 
 The block specification gives the window sizes at which two buffers keep full rate. Below them the coders are held. With windows of 512, 4 and 4 code-blocks, for example, the third window's results wait until the full window's decisions are out, about 3,100 cycles.
 
-The announcement port takes one announcement per window number, and ``win_ready`` is low only while the next window number's previous announcement is still in use. At most four windows can be announced and not yet decided, so a fifth announcement waits. This happens with short windows whose budgets come late: with windows of one code-block and no budget, the coefficient port stops right after beat 0 of the seventh window (bench run ``truncation``). Nothing is lost.
+The announcement port takes one announcement per window number, and ``win_ready`` is low only while the next window number's previous announcement is still in use. At most four windows can be announced and not yet decided, so a fifth announcement waits. This happens with short windows whose budgets come late: with windows of one code-block and no budget, the coefficient port stops right after beat 1 of the sixth window (three windows live and two in the pool's halves, bench run ``truncation``). Nothing is lost.
 
 Slope table
 -----------
