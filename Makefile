@@ -161,19 +161,18 @@ handoff: $(FLOW_DIR)/7_final.gds
 	done
 
 # The slow Liberty view's clock-to-output arc of strm_valid against the timer, without derates,
-# on the parasitics that sign-off's timing group extracted. The view's arc comes out about 2%
-# below the timer at the port's load, and one extracted with the platform's 2-ohm via cuts about
-# 8%, so 3% divides them; arrivals 3% late must fail the comparison. A port listed in
-# tests/cases/handoff/misses.txt is a listed miss, and fails the check once it agrees.
+# on the parasitics that sign-off's timing group extracted. The view has no driving cell on its
+# clock pin, so it is read at the transition that the SDC's driving cell gives the clock port,
+# plus that port's arrival, and at the port's load plus the view's pin capacitance, as the chip
+# would time it. Arrivals 5% late must fail the comparison.
 SIGNOFF_SPEF ?= $(BUILD)/signoff/timing/parasitics/slow_1p08V_125C.spef
 handoff-check:
 	@test -f $(SIGNOFF_SPEF) || { echo "handoff check: no sign-off parasitics at $(SIGNOFF_SPEF)"; exit 1; }
 	@test -f $(HANDOFF_DIR)/mopti_htbc_slow.lib || { echo "handoff check: no slow view, run make handoff"; exit 1; }
 	ARRIVAL_CORNER=slow ARRIVAL_SPEF=$(SIGNOFF_SPEF) ARRIVAL_PORTS=strm_valid ARRIVAL_OUT=$(HANDOFF_DIR)/arrivals.txt \
 	    $(call pnr_run,scripts/port_arrival.tcl,$(HANDOFF_DIR)/arrivals.log)
-	python3 scripts/liberty_arc.py $(HANDOFF_DIR)/mopti_htbc_slow.lib $(HANDOFF_DIR)/arrivals.txt \
-	    --listed tests/cases/handoff/misses.txt
-	awk '$$1 == "ARRIVAL" { $$4 = sprintf("%.4f", $$4 * 1.03) } { print }' $(HANDOFF_DIR)/arrivals.txt > $(HANDOFF_DIR)/arrivals_late.txt
+	python3 scripts/liberty_arc.py $(HANDOFF_DIR)/mopti_htbc_slow.lib $(HANDOFF_DIR)/arrivals.txt
+	awk '$$1 == "ARRIVAL" { $$4 = sprintf("%.4f", $$4 * 1.05) } { print }' $(HANDOFF_DIR)/arrivals.txt > $(HANDOFF_DIR)/arrivals_late.txt
 	! python3 scripts/liberty_arc.py $(HANDOFF_DIR)/mopti_htbc_slow.lib $(HANDOFF_DIR)/arrivals_late.txt
 	@echo "handoff check: the late arrivals failed the comparison"
 

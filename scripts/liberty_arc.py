@@ -6,12 +6,11 @@ import sys
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("liberty", help="hand-off Liberty view of one corner")
-parser.add_argument("arrivals", help="lines 'ARRIVAL port rise|fall ns' from scripts/port_arrival.tcl")
+parser.add_argument("arrivals", help="ARRIVAL and CLOCK lines from scripts/port_arrival.tcl")
 parser.add_argument("--port", default="strm_valid")
 parser.add_argument("--clock", default="clk")
 parser.add_argument("--load", type=float, default=0.020, help="output load in pF, as the port constraints set")
 parser.add_argument("--tolerance", type=float, default=0.03, help="largest relative difference")
-parser.add_argument("--listed", help="ports whose arc is a listed miss, one a line")
 args = parser.parse_args()
 
 
@@ -58,6 +57,10 @@ pin = re.search(r"pin\s*\(\s*\"?" + re.escape(args.port) + r"\"?\s*\)", text)
 if not pin:
     fail(f"no pin {args.port} in {args.liberty}")
 pin_body = group_body(text, pin.end())
+pin_capacitance = re.search(r"(?<![_a-z])capacitance\s*:\s*([0-9.eE+-]+)\s*;", pin_body)
+if not pin_capacitance:
+    fail(f"no capacitance on pin {args.port}")
+pin_capacitance = float(pin_capacitance[1])
 
 # a port may have several arcs from one clock; the timer's arrival is the latest
 tables = {"cell_rise": [], "cell_fall": []}
@@ -84,15 +87,16 @@ def interpolate(axis, values, at):
     return values[upper - 1] + weight * (values[upper] - values[upper - 1])
 
 
-def table_value(template, body):
+def table_value(template, body, transition):
     variables = templates.get(template, {})
     first = numbers(body, "index_1") or variables.get("index_1")
     second = numbers(body, "index_2") or variables.get("index_2")
     rows = [float(value) for row in re.findall(r'"([^"]*)"', body[body.index("values"):]) for value in row.split(",")]
     if first is None:
         fail(f"table {template} without index_1")
-    # the clock port has no driving cell in the views, so the arc is taken at the smallest transition
-    by_variable = {"input_net_transition": first[0], "total_output_net_capacitance": args.load}
+    # The chip counts the pin's own capacitance into the net's load, and drives the clock pin
+    # with its own cell, which is taken here at the transition that sign-off's driving cell gives.
+    by_variable = {"input_net_transition": transition, "total_output_net_capacitance": args.load + pin_capacitance}
     if second is None:
         return interpolate(first, rows, by_variable[variables.get("variable_1", "total_output_net_capacitance")])
     grid = [rows[row * len(second):(row + 1) * len(second)] for row in range(len(first))]
@@ -103,34 +107,31 @@ def table_value(template, body):
 
 
 measured = {}
+clock_port = {}
 for line in arrival_text.splitlines():
     words = line.split()
     if words[:1] == ["ARRIVAL"]:
         if len(words) != 4:
             fail(f"unparsed line: {line}")
         measured[(words[1], words[2])] = float(words[3])
+    elif words[:1] == ["CLOCK"]:
+        if len(words) != 7 or words[3] != args.clock:
+            fail(f"unparsed line or another clock: {line}")
+        clock_port[(words[1], words[2])] = (float(words[5]), float(words[6]))
+    elif words:
+        fail(f"unparsed line: {line}")
 worst = 0.0
 for edge, kind in (("rise", "cell_rise"), ("fall", "cell_fall")):
     if (args.port, edge) not in measured:
         fail(f"no {edge} arrival of {args.port} in {args.arrivals}")
-    model = max(table_value(*table) for table in tables[kind])
+    if (args.port, edge) not in clock_port:
+        fail(f"no clock port line for the {edge} arrival of {args.port} in {args.arrivals}")
+    transition, clock_arrival = clock_port[(args.port, edge)]
+    model = clock_arrival + max(table_value(*table, transition) for table in tables[kind])
     timer = measured[(args.port, edge)]
     difference = abs(model - timer) / timer
     worst = max(worst, difference)
     print(f"{args.clock} to {args.port} {edge}: view {model:.4f} ns, timer {timer:.4f} ns, {100 * difference:.2f}%")
-listed = set()
-if args.listed:
-    try:
-        with open(args.listed) as handle:
-            listed = {line.split("#")[0].strip() for line in handle} - {""}
-    except OSError as error:
-        fail(str(error))
 if worst > args.tolerance:
-    message = f"the view differs from the timer by {100 * worst:.2f}%, more than {100 * args.tolerance:.1f}%"
-    if args.port in listed:
-        print(f"LISTED MISS  {message}")
-        sys.exit(0)
-    fail(message)
-if args.port in listed:
-    fail(f"{args.port} is listed as a miss but agrees within {100 * args.tolerance:.1f}%")
+    fail(f"the view differs from the timer by {100 * worst:.2f}%, more than {100 * args.tolerance:.1f}%")
 print(f"PASS  the view agrees with the timer within {100 * args.tolerance:.1f}%")

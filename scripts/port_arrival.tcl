@@ -1,5 +1,5 @@
 # Clock-to-output arrivals at the ports of the final layout, on given parasitics, in func at one
-# corner, with the clock ports undriven as in the hand-off Liberty views
+# corner, with the clock port's arrival and transition from the SDC's driving cell
 #
 # Environment: ARRIVAL_CORNER (slow or fast), ARRIVAL_SPEF, ARRIVAL_PORTS, ARRIVAL_OUT.
 
@@ -23,16 +23,35 @@ read_spef $::env(ARRIVAL_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-set_drive 0 [get_ports {clk host_clk tck}]
 # The views are written without the on-chip derates, which the chip's own timing applies
 unset_timing_derate
 
+# The SDC's driving cell on the clock port stays, since the timer cannot drop it. The views
+# have none, so the port's arrival and transition are written too: the chip's own driver
+# takes their place when it times the view.
 set channel [open $::env(ARRIVAL_OUT) w]
+set report $::env(ARRIVAL_OUT).paths
 foreach port $::env(ARRIVAL_PORTS) {
     foreach edge {rise fall} {
         set path [find_timing_paths -${edge}_to [get_ports $port] -path_delay max -corner $corner]
         if {[llength $path] != 1} { error "no path to $port ($edge)" }
         puts $channel [format "ARRIVAL %s %s %.4f" $port $edge [get_property $path arrival]]
+
+        report_checks -${edge}_to [get_ports $port] -path_delay max -corner $corner \
+            -format full_clock_expanded -fields {slew} -digits 4 > $report
+        set text [read [set handle [open $report]]]
+        close $handle
+        set clock_line {^\s*([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+([v^])\s+(\S+)\s+\(in\)\s*$}
+        set found 0
+        foreach line [split $text \n] {
+            if {[regexp $clock_line $line -> slew delay time direction clock_port]} {
+                puts $channel [format "CLOCK %s %s %s %s %.4f %.4f" $port $edge $clock_port \
+                    [expr {$direction eq "^" ? "rise" : "fall"}] $slew $time]
+                set found 1
+                break
+            }
+        }
+        if {!$found} { error "no clock port line in the path to $port ($edge)" }
     }
 }
 close $channel
