@@ -8,8 +8,8 @@ set scan_twins {
     sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 set scan_chain_count 16
-# lockup latch by the launching edge: open low behind a rising edge, open high behind a falling one
-set lockup_masters {rise sg13g2_dllrq_1 fall sg13g2_dlhrq_1}
+# lockup latch by the capturing edge, gated by the launching flop's clock pin
+set lockup_masters {same sg13g2_dllrq_1 other sg13g2_dlhrq_1}
 
 proc plain_name {object} { string map {\\ {}} [$object getName] }
 
@@ -175,32 +175,51 @@ proc place_beside {inst near} {
     $inst setPlacementStatus PLACED
 }
 
-# A hop between two clock trees that capture on the same edge gets a latch open in the other
-# phase of the launching clock, which holds the bit for half a period. A hop from one edge to
-# the other already has half a period each way and needs none. The latch's reset is tied off.
+# Every change of clock in a chain gets a latch, gated by the launching flop's own clock pin,
+# on which the flop launches at the rising edge. Into a flop of the same edge the latch opens in
+# the low phase, and into one of the other edge in the high phase, so that either hop keeps half
+# a period of setup and of hold whatever the skew between the trees. The latch's reset is tied off.
 proc lockup_needed {from to} {
-    lassign [lindex $from 1] launch_clock launch_edge
-    lassign [lindex $to 1] capture_clock capture_edge
-    return [expr {$launch_clock ne $capture_clock && $launch_edge eq $capture_edge}]
+    return [expr {[lindex $from 1 0] ne [lindex $to 1 0]}]
 }
 
-proc insert_lockup {from to name edge} {
+proc insert_lockup {from to name edges} {
     set db [ord::get_db]
     set block [ord::get_db_block]
-    set master [dict get $::lockup_masters $edge]
+    set master [dict get $::lockup_masters $edges]
     set latch [odb::dbInst_create $block [$db findMaster $master] $name]
     set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "${name}_tie"]
     set high [new_net "${name}_reset_b"]
     [$tie findITerm L_HI] connect $high
     [$latch findITerm RESET_B] connect $high
     [$latch findITerm D] connect [output_net $from]
-    set gate [expr {$edge eq "rise" ? "GATE_N" : "GATE"}]
+    set gate [expr {$edges eq "same" ? "GATE_N" : "GATE"}]
     [$latch findITerm $gate] connect [[$from findITerm CLK] getNet]
     set out [new_net "${name}_q"]
     [$latch findITerm Q] connect $out
     [$to findITerm SCD] connect $out
     place_beside $latch $from
     place_beside $tie $from
+}
+
+# Shift cycles from scan_in to scan_out. A falling edge comes half a cycle after a rising one,
+# so a bit crosses from a rising-edge cell into a falling-edge one within the cycle, and a
+# latch between cells of one edge passes it half a cycle after the launch.
+proc shift_cycles {chain} {
+    set time ""
+    foreach entry $chain {
+        lassign [lindex $entry 1] clock edge
+        set offset [expr {$edge eq "fall" ? 0.5 : 0.0}]
+        if {$time eq ""} {
+            set time $offset
+        } else {
+            set ready [expr {$time + ($clock ne $previous_clock && $edge eq $previous_edge ? 0.5 : 0.0)}]
+            set time [expr {$ready >= $offset ? $offset + int($ready - $offset) + 1 : $offset}]
+        }
+        set previous_clock $clock
+        set previous_edge $edge
+    }
+    return [expr {int($time) + 1}]
 }
 
 # Stitch every scan flop into the chains. Core flops snake over the die from west to east,
@@ -280,7 +299,7 @@ proc stitch_scan_chains {core_clock column_width avoid_end chain_file} {
     set ends [concat $adjusted [expr {$total - 1}]]
 
     set channel [open $chain_file w]
-    puts $channel "# Scan chains of mopti_htbc, written by flow/scan.tcl: chain, length, lockups, then the cells from scan_in to scan_out"
+    puts $channel "# Scan chains of mopti_htbc, written by flow/scan.tcl: chain, cells, lockups and shift cycles, then the cells from scan_in to scan_out"
     set start 0
     set lockups 0
     set hops 0.0
@@ -298,7 +317,8 @@ proc stitch_scan_chains {core_clock column_width avoid_end chain_file} {
             set hops [expr {$hops + [hop $from $to]}]
             incr hop_count
             if {[lockup_needed $from $to]} {
-                insert_lockup [lindex $from 0] [lindex $to 0] "scan_lockup_${k}_$chain_lockups" [lindex $from 1 1]
+                set edges [expr {[lindex $from 1 1] eq [lindex $to 1 1] ? "same" : "other"}]
+                insert_lockup [lindex $from 0] [lindex $to 0] "scan_lockup_${k}_$chain_lockups" $edges
                 incr chain_lockups
             } else {
                 [[lindex $to 0] findITerm SCD] connect [output_net [lindex $from 0]]
@@ -311,7 +331,7 @@ proc stitch_scan_chains {core_clock column_width avoid_end chain_file} {
         if {$tied ne "NULL"} { remove_dead_driver $tied }
         incr lockups $chain_lockups
         lappend lengths [llength $chain]
-        puts $channel "chain $k [llength $chain] $chain_lockups"
+        puts $channel "chain $k [llength $chain] $chain_lockups [shift_cycles $chain]"
         foreach entry $chain { puts $channel "  [plain_name [lindex $entry 0]] [join [lindex $entry 1] :]" }
     }
     close $channel

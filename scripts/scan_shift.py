@@ -18,12 +18,12 @@ def read_chains(path):
                 continue
             words = line.split()
             if words[0] == "chain":
-                if len(words) != 4:
+                if len(words) != 5:
                     sys.exit(f"{path}:{number}: bad chain line")
-                index, length, lockups = (int(word) for word in words[1:])
+                index, length, lockups, shift_cycles = (int(word) for word in words[1:])
                 if index in chains:
                     sys.exit(f"{path}:{number}: chain {index} given twice")
-                current = {"length": length, "lockups": lockups, "cells": []}
+                current = {"length": length, "lockups": lockups, "cycles": shift_cycles, "cells": []}
                 chains[index] = current
             elif current is None or len(words) != 2 or ":" not in words[1]:
                 sys.exit(f"{path}:{number}: cell line outside a chain or without clock:edge")
@@ -39,8 +39,9 @@ def edge_latency(cells):
     """Shift cycles from scan_in to scan_out, from the clock edges of the cells.
 
     The clocks run in phase, so a falling edge comes half a cycle after a rising one.
-    A lockup latch sits wherever the clock changes between cells of one edge and
-    passes its bit half a cycle after the launch.
+    A lockup latch sits wherever the clock changes. Between cells of one edge it
+    passes its bit half a cycle after the launch, and between cells of different
+    edges it is open right after the launch.
     """
     time = None
     previous_clock = None
@@ -138,6 +139,9 @@ def check(args):
         ok = True
         if chain["length"] != cells:
             notes.append(f"header says {chain['length']}")
+            ok = False
+        if chain["cycles"] != by_edges:
+            notes.append(f"header says {chain['cycles']} shift cycles")
             ok = False
         if overlap < args.overlap:
             notes.append(f"only {overlap} bits seen")
