@@ -203,18 +203,21 @@ def cell_at(chains, chain_depths, chain, unload_cycle):
     return None
 
 
+PENDING_KEY = "scan-capture"
+
+
 def read_listed(path):
-    """Faults that the project lists as misses, one 'INSTANCE.PIN VALUE' a line."""
+    """Faults that signoff/pending lists as misses, rows 'scan-capture  INSTANCE.PIN stuck at VALUE ...'."""
     listed = {}
     with open(path) as handle:
         for line in handle:
-            line = line.split("#")[0].strip()
-            if not line:
-                continue
             words = line.split()
-            if len(words) != 2 or words[1] not in "01":
-                sys.exit(f"{path}: bad line '{line}', INSTANCE.PIN VALUE expected")
-            listed[" ".join(words)] = False
+            if not words or line.startswith("#") or words[0] != PENDING_KEY:
+                continue
+            found = re.match(r"\S+\s+(\S+) stuck at ([01])\b", line)
+            if not found:
+                sys.exit(f"{path}: bad row '{line.strip()}', {PENDING_KEY}  INSTANCE.PIN stuck at VALUE expected")
+            listed[f"{found[1]} {found[2]}"] = False
     return listed
 
 
@@ -327,7 +330,7 @@ def main():
     step.add_argument("good")
     step.add_argument("faulty", nargs="+", help="SITE:VALUE:CAPTURE")
     step.add_argument("--report")
-    step.add_argument("--listed", help="faults listed as misses")
+    step.add_argument("--listed", help="signoff/pending, whose scan-capture rows list faults as misses")
 
     args = parser.parse_args()
     if args.command == "instrument":
