@@ -85,7 +85,7 @@ if [ $failed -ne 0 ]; then
 fi
 
 if python3 "$root/scripts/scan_capture.py" check "$chains" "$out/sites.txt" "$out/good.txt" "${faults[@]}" \
-    --listed "$root/tests/cases/scan_capture/misses.txt" --report "$out/report.txt"; then
+    --listed "$root/signoff/pending" --report "$out/report.txt"; then
   echo "scan capture: PASS"
 else
   echo "scan capture: FAIL, see $out/report.txt"
