@@ -109,7 +109,7 @@ CHECK_DEF ?= $(FLOW_DIR)/3_place.def
 check:
 	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --area $(FLOW_DIR)/1_floorplan.area \
 	    --chains $(FLOW_DIR)/3_place.chains $(addprefix --lef ,$(LEFS)) \
-	    --taps $(FLOW_DIR)/2_pdn.taps --signoff signoff/mopti_htbc.toml
+	    --taps $(FLOW_DIR)/2_pdn.taps --signoff signoff/mopti_htbc.toml --pending signoff/pending
 
 signoff-early:
 	signoff run signoff/mopti_htbc.toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/early

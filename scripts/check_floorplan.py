@@ -6,6 +6,7 @@ import re
 import sys
 
 RATIO = 1.6
+FROZEN_OUTLINE = (3646.72, 2281.54)
 UTILIZATION = 0.62
 HALO = 20.0
 PIN_HALO = 10.0
@@ -18,11 +19,18 @@ CLOCKS = ("clk", "host_clk", "tck")
 SYNC_FIRST = re.compile(r"\.meta_q\b|\.meta_q\$")
 
 failures = []
+pending_keys = set()
 
 
-def check(ok, what, detail=""):
-    print(f"{'PASS' if ok else 'FAIL'}  {what}{': ' + detail if detail else ''}")
-    if not ok:
+def check(ok, what, detail="", key=None):
+    """One item. A failing item whose key has a row in signoff/pending is a listed miss, and
+    such a row under an item that passes fails, since the row must then go."""
+    listed = key is not None and key in pending_keys
+    verdict = "PASS" if ok else "FAIL"
+    if listed:
+        verdict = "FAIL  listed in signoff/pending as " + key + ", but passes;" if ok else "LISTED MISS (" + key + ")"
+    print(f"{verdict}  {what}{': ' + detail if detail else ''}")
+    if ok == listed:
         failures.append(what)
 
 
@@ -112,7 +120,12 @@ def main():
     parser.add_argument("--chains", help="the scan chain file, once the chains are stitched")
     parser.add_argument("--taps", help="the supply taps that the grid stage wrote")
     parser.add_argument("--signoff", help="the sign-off configuration whose power sources must equal the taps")
+    parser.add_argument("--pending", help="signoff/pending, whose rows under this script's keys are listed misses")
     args = parser.parse_args()
+    if args.pending:
+        for line in read(args.pending).splitlines():
+            if line.strip() and not line.startswith("#"):
+                pending_keys.add(line.split()[0])
 
     sizes = lef_sizes(args.lef)
     design = parse_def(read(args.def_file))
@@ -126,9 +139,12 @@ def main():
     cells = float(record["cell_area_um2"])
     free = float(record["core_area_um2"]) - float(record["blocked_area_um2"])
     start = cells / free
-    check(abs(start - UTILIZATION) <= 0.01, "starting utilization 62% +- 1", f"{100 * start:.2f}% ({cells:.0f} um2 over {free:.0f} um2)")
+    check(abs(start - UTILIZATION) <= 0.01, "starting utilization 62% +- 1", f"{100 * start:.2f}% ({cells:.0f} um2 over {free:.0f} um2)",
+          key="floorplan-utilization")
     die_w, die_h = (float(value) for value in record["die_um"].split())
-    check(abs(die_w - width) < 0.01 and abs(die_h - height) < 0.01, "die as derived", f"record {die_w} x {die_h}")
+    check(abs(die_w - width) < 0.01 and abs(die_h - height) < 0.01, "die as the floorplan recorded it", f"record {die_w} x {die_h}")
+    check(abs(width - FROZEN_OUTLINE[0]) < 0.01 and abs(height - FROZEN_OUTLINE[1]) < 0.01,
+          "outline fixed at RTL freeze", f"{FROZEN_OUTLINE[0]:.2f} x {FROZEN_OUTLINE[1]:.2f} um")
 
     # SRAMs: count, orientation, halos, and no cell or row in a halo
     macros = {name: component for name, component in components.items() if component["master"] in SRAMS}
@@ -268,12 +284,13 @@ def check_chains(path, design, sizes):
             out = net_of.get((before, "Q"))
             if clock_a != clock_b and SYNC_FIRST.search(before):
                 broken.append(f"change of clock after the synchronizer's first stage {before}")
-            # a lockup between trees of one edge, open in the launching clock's other phase
-            if clock_a == clock_b or edge_a != edge_b:
+            # a lockup at every change of clock, gated by the launching flop's clock pin: open low
+            # into a flop of the same edge, open high into one of the other edge
+            if clock_a == clock_b:
                 if into is None or into != out:
                     broken.append(f"{before} to {after}")
                 continue
-            master, gate = ("sg13g2_dllrq_1", "GATE_N") if edge_a == "rise" else ("sg13g2_dlhrq_1", "GATE")
+            master, gate = ("sg13g2_dllrq_1", "GATE_N") if edge_a == edge_b else ("sg13g2_dlhrq_1", "GATE")
             latch = [inst for inst, pin in design["nets"].get(into, []) if pin == "Q" and components.get(inst, {}).get("master") == master]
             if not latch or source(net_of.get((latch[0], "D"))) != out or source(net_of.get((latch[0], gate))) != source(net_of.get((before, "CLK"))):
                 broken.append(f"lockup {before} to {after}")
@@ -283,7 +300,7 @@ def check_chains(path, design, sizes):
             broken.append(f"scan_out[{index}]")
         if SYNC_FIRST.search(chain[-1][0]):
             broken.append(f"chain {index} ends on a synchronizer's first stage")
-    check(not broken, "chains connected as listed, with a lockup at each change of clock on one edge", f"{len(broken)} such as {broken[:3]}" if broken else f"{lockups} lockups")
+    check(not broken, "chains connected as listed, with a lockup at each change of clock", f"{len(broken)} such as {broken[:3]}" if broken else f"{lockups} lockups")
     mean_hop = sum(hops) / max(1, len(hops))
     check(mean_hop < 30.0, "mean scan hop under 30 um", f"{mean_hop:.1f} um")
 

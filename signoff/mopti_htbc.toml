@@ -125,8 +125,8 @@ reason = "no writable register field lies above bit 4 (CTRL, ITER_LIMIT, EVENTS)
 # each VSS tap on the strap beside its VDD one, as flow/pdn.tcl writes them to build/flow/2_pdn.taps
 [power]
 mode = "func"
-sources.VDD = [["TopMetal1", 980.16, 592.12], ["TopMetal1", 2880.16, 592.12], ["TopMetal1", 1880.16, 1184.24], ["TopMetal1", 980.16, 1776.36], ["TopMetal1", 2880.16, 1776.36]]
-sources.VSS = [["TopMetal1", 960.16, 592.12], ["TopMetal1", 2860.16, 592.12], ["TopMetal1", 1860.16, 1184.24], ["TopMetal1", 960.16, 1776.36], ["TopMetal1", 2860.16, 1776.36]]
+sources.VDD = [["TopMetal1", 880.16, 570.38], ["TopMetal1", 2780.16, 570.38], ["TopMetal1", 1780.16, 1140.77], ["TopMetal1", 880.16, 1711.15], ["TopMetal1", 2780.16, 1711.15]]
+sources.VSS = [["TopMetal1", 860.16, 570.38], ["TopMetal1", 2760.16, 570.38], ["TopMetal1", 1760.16, 1140.77], ["TopMetal1", 860.16, 1711.15], ["TopMetal1", 2760.16, 1711.15]]
 
 # Bugs of the second review of the plan, planted one at a time; the bench must fail on each
 [[fault]]
