@@ -118,9 +118,10 @@ proc nearest {values target} {
 set vdd_straps [straps VDD]
 set vss_straps [straps VSS]
 
-# The pool's grid joins TopMetal1 only on the straps above it, so the two western taps must
-# stand on such straps. A tap beside the pool feeds the pool and the input strip only round
-# the pool's ends, which raised the BIST drop from 1.64% to 2.82%.
+# The pool's grid joins TopMetal1 only on the straps above it, so its current and that of the
+# input strip west of it cross the pool on its own Metal5 straps. The two western taps stand over
+# the middle of the pool rather than at a quarter of the die, where the BIST drop reached 1.99%
+# over the pool's east edge and 2.82% beside it.
 set pool_left Inf
 set pool_right -Inf
 foreach inst [$block getInsts] {
@@ -128,19 +129,16 @@ foreach inst [$block getInsts] {
     set pool_left [expr {min($pool_left, [[$inst getBBox] xMin] / double($dbu))}]
     set pool_right [expr {max($pool_right, [[$inst getBBox] xMax] / double($dbu))}]
 }
+set pool_middle [expr {($pool_left + $pool_right) / 2.0}]
 
 set taps [open $flow_dir/2_pdn.taps w]
 puts $taps "# Supply taps of mopti_htbc, written by flow/pdn.tcl: net, layer, x and y in um"
-foreach {fx fy} {0.25 0.25 0.75 0.25 0.5 0.5 0.25 0.75 0.75 0.75} {
-    set x [nearest $vdd_straps [expr {$fx * $die_w}]]
+foreach {x_target fy} [list $pool_middle 0.25 [expr {0.75 * $die_w}] 0.25 [expr {0.5 * $die_w}] 0.5 \
+        $pool_middle 0.75 [expr {0.75 * $die_w}] 0.75] {
+    set x [nearest $vdd_straps $x_target]
     set y [format %.2f [expr {$fy * $die_h}]]
-    set vss_x [nearest $vss_straps $x]
-    if {$fx == 0.25 && ($x + 5.0 > $pool_right || $vss_x + 5.0 > $pool_right)} {
-        error [format "pdn: the taps at x = %.2f and %.2f um lie beside the pool (%.2f to %.2f um), not over it" \
-            $x $vss_x $pool_left $pool_right]
-    }
     puts $taps "VDD TopMetal1 [format %.2f $x] $y"
-    puts $taps "VSS TopMetal1 [format %.2f $vss_x] $y"
+    puts $taps "VSS TopMetal1 [format %.2f [nearest $vss_straps $x]] $y"
 }
 close $taps
 

@@ -121,12 +121,13 @@ names = ["host_wdata[5]", "host_wdata[6]", "host_wdata[7]", "host_wdata[8]", "ho
     "host_wdata[30]", "host_wdata[31]"]
 reason = "no writable register field lies above bit 4 (CTRL, ITER_LIMIT, EVENTS); STALL_CYCLES clears on any write whatever the data"
 
-# Five TopMetal1 taps a rail at (W/4, H/4), (3W/4, H/4), (W/2, H/2), (W/4, 3H/4) and (3W/4, 3H/4),
-# each VSS tap on the strap beside its VDD one, as flow/pdn.tcl writes them to build/flow/2_pdn.taps
+# Five TopMetal1 taps a rail at (P, H/4), (3W/4, H/4), (W/2, H/2), (P, 3H/4) and (3W/4, 3H/4), where P
+# is the middle of the pool, each VSS tap on the strap beside its VDD one, as flow/pdn.tcl writes
+# them to build/flow/2_pdn.taps
 [power]
 mode = "func"
-sources.VDD = [["TopMetal1", 880.16, 570.38], ["TopMetal1", 2780.16, 570.38], ["TopMetal1", 1780.16, 1140.77], ["TopMetal1", 880.16, 1711.15], ["TopMetal1", 2780.16, 1711.15]]
-sources.VSS = [["TopMetal1", 860.16, 570.38], ["TopMetal1", 2760.16, 570.38], ["TopMetal1", 1760.16, 1140.77], ["TopMetal1", 860.16, 1711.15], ["TopMetal1", 2760.16, 1711.15]]
+sources.VDD = [["TopMetal1", 480.16, 570.38], ["TopMetal1", 2780.16, 570.38], ["TopMetal1", 1780.16, 1140.77], ["TopMetal1", 480.16, 1711.15], ["TopMetal1", 2780.16, 1711.15]]
+sources.VSS = [["TopMetal1", 460.16, 570.38], ["TopMetal1", 2760.16, 570.38], ["TopMetal1", 1760.16, 1140.77], ["TopMetal1", 460.16, 1711.15], ["TopMetal1", 2760.16, 1711.15]]
 
 # Bugs of the second review of the plan, planted one at a time; the bench must fail on each
 [[fault]]
