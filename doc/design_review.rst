@@ -99,7 +99,7 @@ First review
      - medium
      - About 20% TopMetal1 and 10% Metal5 coverage, sized from the drop map.
      - sign-off ``ir`` and the project's own drop runs for scan shift and BIST
-     - pass on 016: ``ir`` passed; BIST 1.64%, scan shift 1.39% against 2%
+     - pass on 024: ``ir`` passed; BIST 1.72%, scan shift 1.70% against 2%, with the western taps over the pool (2.82% and 2.13% on 023, with those taps beside it)
    * - R15
      - The ``coef_ready`` budget seemed to miss by 0.23 ns once the tree's delay was added.
      - none
@@ -285,7 +285,7 @@ The clock gates on the coders were reviewed by a reader given only the requireme
      - low
      - Removed with E2: ``dp_hold`` comes from scan flops.
      - ``make scan-capture``: two scan loads that open the BIST controller's gate and close the coders', then the other way round, each followed by one capture clock, on the final netlist, once without a fault and once with each pin of the three gates (both coders' and the BIST controller's) stuck at 0 and at 1 (run 020); no pattern generation for the rest of the block
-     - partly on 023: the enable stuck at 0 and at 1 on each gate is detected at a capture, with every differing bit of that capture in the gated unit, and the test enable stuck at 1 likewise; the test enable stuck at 0 is detected in the shift on coder 0's gate and the BIST controller's, and not on coder 1's, a listed miss (all twelve passed on 016)
+     - partly on 024: the enable stuck at 0 and at 1 on each gate is detected at a capture, with every differing bit of that capture in the gated unit, and the test enable stuck at 1 likewise; the test enable stuck at 0 is detected in the shift on coder 0's gate and the BIST controller's, and not on coder 1's, a miss listed in ``signoff/pending`` under ``scan-capture`` (all twelve passed on 016)
    * - E4
      - Each coder tree starts behind its gate, and the skew against the free branches may cost hold, port budgets or port skew.
      - medium

@@ -25,7 +25,7 @@ Clocks
 Test
 ----
 
-The block's TAP is chained behind the chip's own. Its instruction register is four bits long and its codes are in the interface document. Loading SCAN raises ``test_mode``, which bypasses the reset synchronizers and lets ``scan_en`` open the clock gates. Shift runs all three clocks at 50 MHz in phase. The 16 scan chains, their order and lengths are in the hand-off file that the layout writes.
+The block's TAP is chained behind the chip's own. Its instruction register is four bits long and its codes are in the interface document. Loading SCAN raises ``test_mode``, which bypasses the reset synchronizers and lets ``scan_en`` open the clock gates. Shift runs all three clocks at 50 MHz in phase. The 16 scan chains, their order, lengths and shift cycles are in the hand-off file that the layout writes. Each chain shifts in as many cycles as it has cells, except chain 2, whose 2,540 cells shift in 2,539 cycles, because its bit passes from a host flop into the falling-edge ``tdo`` register within the cycle.
 
 Memory BIST is started by loading MBIST and its status is read through the same data register. A run takes about 2,600 core clocks.
 

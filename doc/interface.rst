@@ -227,4 +227,4 @@ Signal              Dir   Width  Meaning
 ``scan_out``        out   16     chain outputs
 ==================  ====  =====  ===========================================================
 
-Scan works while SCAN is the TAP's instruction (``test_mode`` high). Then the reset synchronizers are bypassed by their reset pins and the clock gates are opened by ``scan_en``. Shift runs all three clocks at 50 MHz in phase. The chain order and lengths are a hand-off file of the layout. When SCAN ends, the synchronizers hold whatever was shifted into them, so all three resets must be applied for their minimum lengths before normal operation. Functional state is not kept across SCAN. Loading SCAN switches each reset from its synchronizer to its pin. With both high the bypass mux gives no pulse (design review, finding F2), but a domain whose synchronizer is still releasing is released at once.
+Scan works while SCAN is the TAP's instruction (``test_mode`` high). Then the reset synchronizers are bypassed by their reset pins and the clock gates are opened by ``scan_en``. Shift runs all three clocks at 50 MHz in phase. The chain order, lengths and shift cycles are a hand-off file of the layout, and chain 2 shifts in one cycle fewer than it has cells. When SCAN ends, the synchronizers hold whatever was shifted into them, so all three resets must be applied for their minimum lengths before normal operation. Functional state is not kept across SCAN. Loading SCAN switches each reset from its synchronizer to its pin. With both high the bypass mux gives no pulse (design review, finding F2), but a domain whose synchronizer is still releasing is released at once.

@@ -15,38 +15,41 @@ Die
 ---
 
 The die is a 1.6:1 rectangle, wider than tall, with a 20 um margin all round for the supply ring.
-Its core holds the standard cells at 62% of the area that the SRAMs and their halos leave free:
+At RTL freeze its core was sized to hold the standard cells at 62% of the area that the SRAMs and
+their halos leave free:
 
     core area = SRAM area with halos + cell area / 0.62
 
 The cell area is that of the synthesized netlist with every flop counted as its scan twin, because
 the scan flops go in after the floorplan. The SRAM area is the union of the SRAMs' halo boxes, so the
-narrow halos inside the channels and the rows there count as free. ``flow/floorplan.tcl`` solves
-``(1.6 H - 40)(H - 40) = core area`` for the die height ``H`` and rounds the core up to whole sites
-(0.48 um) and rows (3.78 um).
+narrow halos inside the channels and the rows there count as free. We solved
+``(1.6 H - 40)(H - 40) = core area`` for the die height ``H`` and rounded the core up to whole sites
+(0.48 um) and rows (3.78 um). The outline has been fixed since then. ``flow/floorplan.tcl`` still
+derives the die from the present cells and reports it, but builds the frozen outline, so that RTL
+changes after the freeze raise the starting utilization instead.
 
-=============================================  =====================
-Quantity                                       Value
-=============================================  =====================
-Cells after synthesis (``NUM_CODERS`` = 2)     216,138
-Flops, all but 9 swapped to scan flops         40,658
-Cell area with scan flops                      4,148,611 um2
-SRAM area with halos                           2,030,017 um2
-Core area                                      8,726,770 um2
-Die                                            3,787.84 x 2,368.48 um
-Starting utilization                           61.9%
-=============================================  =====================
+=============================================  =====================  =====================
+Quantity                                       Frozen RTL             RTL of commit 658da46
+=============================================  =====================  =====================
+Cells after synthesis (``NUM_CODERS`` = 2)     195,366                216,138
+Flops, all but 9 swapped to scan flops         36,984                 40,658
+Cell area with scan flops                      3,761,915 um2          4,148,611 um2
+SRAM area with halos                           2,030,017 um2          2,030,017 um2
+Core area                                      8,084,607 um2          8,084,607 um2
+Die                                            3,646.72 x 2,281.54 um 3,646.72 x 2,281.54 um
+Starting utilization                           62.1%                  68.5%
+=============================================  =====================  =====================
 
-These are the figures of the frozen RTL (see RTL freeze below), with the streets between the slope
-table columns (below) in the SRAM area; without them the SRAM area was 2,007,013 um2 and the
+The present RTL misses the 62% target. At 62% it would need a 3,787.84 x 2,368.48 um die, and the
+miss is listed in ``signoff/pending`` (``floorplan-utilization``). The SRAM area counts the streets
+between the slope table columns (below). Without them it was 2,007,013 um2, and the frozen RTL's
 starting utilization 61.9%, on the same die.
 
 The SRAM rows set a lower bound on the width. The input strip (110 um), the pool with its halos
 (824.48 um), the crossbar column (95 um), three slope banks with their halos and the two streets
 between them (1,949.44 um) and the margin give 2,998.92 um, which at 1.6:1 is a 3,000 x 1,875 um
-die for a 110,000-cell design. The
-present RTL needs more area, so the die follows the cells and the SRAMs keep their places
-against the west and north edges.
+die for a 110,000-cell design. The frozen RTL needed more area, so the die followed the cells and
+the SRAMs keep their places against the west and north edges.
 
 SRAMs and channels
 ------------------
@@ -166,25 +169,30 @@ The rails join TopMetal1 through stacked vias where the straps cross them, and t
 along the rails merge with those stacks; the SRAMs' Metal5 straps join TopMetal1 at every crossing. The SRAMs' ``VDD!`` and ``VDDARRAY!`` both go to VDD and ``VSS!`` to
 VSS. The TopMetal1 straps are the block's supply pins.
 
-The supply enters at five taps per rail, at a quarter, half and three quarters of the die. Each VDD
-tap is on the VDD strap nearest its point and its VSS tap on the VSS strap beside it, at the same
-height. Sign-off's drop analysis feeds the grid at these points only (``power.sources``).
+The supply enters at five taps per rail. Three stand at a quarter, half and three quarters of the
+die's width, and the two western ones over the middle of the pool. The pool's Metal5 straps join
+TopMetal1 only on the straps above it, and the rail straps stop short of it, so the current of the
+pool and of the input strip west of it crosses the pool on the pool's own straps. With the western
+taps at a quarter of the width, over the pool's east end, the BIST drop came to 1.99%, and with
+them 45 um east of the pool (layout 023) to 2.82%. Each VDD tap is on the VDD strap nearest its
+point and its VSS tap on the VSS strap beside it, at the same height. Sign-off's drop analysis
+feeds the grid at these points only (``power.sources``).
 
 =================  ===================  ===================
 Point              VDD tap (um)         VSS tap (um)
 =================  ===================  ===================
-(W/4, H/4)         880.16, 570.38       860.16, 570.38
+(pool, H/4)        480.16, 570.38       460.16, 570.38
 (3W/4, H/4)        2,780.16, 570.38     2,760.16, 570.38
 (W/2, H/2)         1,780.16, 1,140.77   1,760.16, 1,140.77
-(W/4, 3H/4)        880.16, 1,711.15     860.16, 1,711.15
+(pool, 3H/4)       480.16, 1,711.15     460.16, 1,711.15
 (3W/4, 3H/4)       2,780.16, 1,711.15   2,760.16, 1,711.15
 =================  ===================  ===================
 
 ``flow/pdn.tcl`` writes these to ``2_pdn.taps``, and the floorplan check compares them with the
-sign-off's ``power.sources``. On layout 013 the project's own static drop at 1.25 times the load,
-fed at these taps, is 1.51% under scan shift and 1.69% under BIST (fast corner), both within the
-2% limit; the BIST drop is worst at the west edge beside the pool. On 012e, before the coders'
-clock gates, the BIST drop was 2.40%. Sign-off's ``ir`` check of the func workload passed on 012e.
+sign-off's ``power.sources``. On layout 024 the project's own static drop at 1.25 times the load,
+fed at these taps, is 1.70% under scan shift (VSS, fast corner) and 1.72% under BIST (VDD, slow
+corner), both within the 2% limit. Sign-off's ``ir`` check of the func workload passed on 024
+(1.23% of VSS at the workload's power, against its 1.6%).
 
 Scan
 ----
@@ -196,27 +204,29 @@ from west to east, up one column and down the next. The host and TAP flops join 
 the snake passes nearest to them, and the order is cut into sixteen equal chains. A cut never falls
 inside that block, so every chain starts and ends on a core flop, and a cut that would end a chain on
 a synchronizer's first stage moves back. No change of domain follows a synchronizer's first stage
-either, because a scan hop loads it outside scan. Where the clock changes between two flops of the
-same edge, a lockup latch sits in the hop, open in the other phase of the launching flop's clock
-(``sg13g2_dllrq_1`` behind a rising edge, ``sg13g2_dlhrq_1`` behind a falling one, ``RESET_B`` tied
-high), so the bit is held for half a period across the two trees. A hop from a rising-edge flop to a
-falling-edge one already has half a period each way and has no latch. This is the hop into the
-falling-edge ``tdo`` register, which is reached from a host-side flop. The bit crosses that hop
-within the cycle, so chain 2 shifts in one cycle fewer than it has cells, and the shift
-simulation counts each chain's cycles from the clock edges of its cells.
+either, because a scan hop loads it outside scan. Where the clock changes between two flops, a
+lockup latch sits in the hop, gated by the launching flop's clock pin, on which that flop launches
+at the rising edge, with ``RESET_B`` tied high. Into a flop of the same edge it opens in the low
+phase (``sg13g2_dllrq_1``), and into one of the other edge in the high phase (``sg13g2_dlhrq_1``).
+Either way the bit keeps half a period of setup and of hold across the two trees. Chain 2 crosses
+three times: from ``clk`` to ``host_clk``, from a host flop into the falling-edge ``tdo`` register
+of ``tck``, and from ``tck`` back to ``clk``. The bit crosses from a rising-edge flop into the
+``tdo`` register within the cycle, so chain 2 shifts in one cycle fewer than it has cells, and the
+shift simulation counts each chain's cycles from the clock edges of its cells.
 
 ==============================  ===================================
 Figure                          Value
 ==============================  ===================================
 Scan flops                      40,649
 Chain length                    2,540 to 2,541
-Lockup latches                  2, both in chain 2
-Mean hop between scan flops     16.5 um
+Shift cycles                    as the chain's length, but 2,539 for chain 2 (2,540 cells)
+Lockup latches                  3, all in chain 2
+Mean hop between scan flops     16.6 um
 ==============================  ===================================
 
-The figures are those of layout 023. The chain order and lengths are written to
+The figures are those of layout 024. The chain order and lengths are written to
 ``build/flow/3_place.chains`` and handed off in ``handoff/scan_chains.txt``, one line per chain
-(number, length, lockups) followed by its cells from ``scan_in`` to ``scan_out``. ``scan_en`` gets a
+(number, cells, lockups, shift cycles) followed by its cells from ``scan_in`` to ``scan_out``. ``scan_en`` gets a
 buffer tree from the design-rule repair (fan-out 8). Its pin stands beside the TAP pins, because in
 shift the falling-edge ``tdo`` register takes ``scan_en`` half a period after the shift clock, which
 leaves only about 1 ns inside the block.
@@ -314,23 +324,10 @@ RTL freeze
 
 The RTL was frozen at commit c525f51 with ``NUM_CODERS`` = 2, and later RTL changes need a reason
 from a report, a review or a failing test. The BIST hold of review finding D4 (commit 3886d63), the
-coders' clock gates (commit 7eaa318, run 013) and the renamed ``s3_therm`` array (commit b1c723f,
-run 015) kept the outline. The mends of commit 658da46 (coder time at high coded rates, live
-windows, the BIST hold with TCK stopped) added 10.6% of cells and moved the derived die 3.9%, more
-than the floorplan's 1%, so the outline was derived again (run 023):
+coders' clock gates (commit 7eaa318, run 013), the renamed ``s3_therm`` array (commit b1c723f,
+run 015) and the mends of commit 658da46 (coder time at high coded rates, live windows, the BIST
+hold with TCK stopped) all keep the frozen outline. The last of these added 10.6% of cells, which
+raised the starting utilization to 68.5% (see Die).
 
-=============================================  ================================================
-Quantity                                       Value
-=============================================  ================================================
-Standard-cell area, scan flops counted         4,148,611 um2 (216,138 cells)
-Die at 62% starting utilization and 1.6:1      3,787.84 x 2,368.48 um
-VDD taps on TopMetal1 (x, y in um)             (980.16, 592.12), (2,880.16, 592.12),
-                                               (1,880.16, 1,184.24), (980.16, 1,776.36),
-                                               (2,880.16, 1,776.36)
-VSS taps on TopMetal1                          20 um west of each VDD tap, at the same height
-=============================================  ================================================
-
-The taps stand at (W/4, H/4), (3W/4, H/4), (W/2, H/2), (W/4, 3H/4) and (3W/4, 3H/4), each on the
-TopMetal1 strap of its net nearest that point, as ``flow/pdn.tcl`` writes them to
-``build/flow/2_pdn.taps``. The floorplan check fails if the sign-off configuration's supply
-sources differ from them.
+The supply taps follow the outline and the pool (see Supply grid). The floorplan check fails if
+the sign-off configuration's supply sources differ from those that ``flow/pdn.tcl`` writes.

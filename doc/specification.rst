@@ -118,7 +118,7 @@ In test mode the reset synchronizers are bypassed by their reset pins and the cl
 Test
 ----
 
-Every flop except the TAP controller's state, instruction and ``test_mode`` registers is a scan flop. The 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``, one ``scan_en``) are stitched by location after the first global placement, balanced within 1%, with an average hop under 30 um. A lockup latch (``sg13g2_dllrq_1``) sits at every change of clock domain in a chain. The host and TCK flops share one chain with core flops, and no chain ends on a synchronizer's first stage.
+Every flop except the TAP controller's state, instruction and ``test_mode`` registers is a scan flop. The 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``, one ``scan_en``) are stitched by location after the first global placement, balanced within 1%, with an average hop under 30 um. A lockup latch sits at every change of clock domain in a chain. The host and TCK flops share one chain with core flops, and no chain ends on a synchronizer's first stage.
 
 The BIST enable reaches every bank's ``A_BIST_EN``, and ``A_BIST_CLK`` is tied to the bank's ``A_CLK``, so the functional and BIST ports are timed against one clock. The BIST address, controls and data background are broadcast through two pipeline stages, and every bank has its own compare register and sticky fail bit. The status is read through the TAP.
 
