@@ -99,7 +99,7 @@ First review
      - medium
      - About 20% TopMetal1 and 10% Metal5 coverage, sized from the drop map.
      - sign-off ``ir`` and the project's own drop runs for scan shift and BIST
-     - pass on 024: ``ir`` passed; BIST 1.72%, scan shift 1.70% against 2%, with the western taps over the pool (2.82% and 2.13% on 023, with those taps beside it)
+     - pass on 024: ``ir`` passed; BIST 1.72%, scan shift 1.70% against 2%, with the western taps over the middle of the pool
    * - R15
      - The ``coef_ready`` budget seemed to miss by 0.23 ns once the tree's delay was added.
      - none

@@ -32,4 +32,4 @@ Memory BIST is started by loading MBIST and its status is read through the same 
 Power
 -----
 
-The block has a Metal5 and TopMetal1 grid. The chip's TopMetal2 straps must land on the five TopMetal1 taps per rail at (W/4, H/4), (3W/4, H/4), (W/2, H/2), (W/4, 3H/4) and (3W/4, 3H/4). The block's own static drop is held to 1.6% at its highest load, and the chip's grid above it adds to that, so the chip's budget must allow for both. TopMetal2 is left free over the block.
+The block has a Metal5 and TopMetal1 grid. The chip's TopMetal2 straps must land on the five TopMetal1 taps per rail, two over the middle of the coefficient pool at H/4 and 3H/4 and three at (3W/4, H/4), (W/2, H/2) and (3W/4, 3H/4), as the physical specification's tap table gives them. The block's own static drop is held to 1.6% at its highest load, and the chip's grid above it adds to that, so the chip's budget must allow for both. TopMetal2 is left free over the block.

@@ -28,17 +28,17 @@ narrow halos inside the channels and the rows there count as free. We solved
 derives the die from the present cells and reports it, but builds the frozen outline, so that RTL
 changes after the freeze raise the starting utilization instead.
 
-=============================================  =====================  =====================
-Quantity                                       Frozen RTL             RTL of commit 658da46
-=============================================  =====================  =====================
-Cells after synthesis (``NUM_CODERS`` = 2)     195,366                216,138
-Flops, all but 9 swapped to scan flops         36,984                 40,658
-Cell area with scan flops                      3,761,915 um2          4,148,611 um2
-SRAM area with halos                           2,030,017 um2          2,030,017 um2
-Core area                                      8,084,607 um2          8,084,607 um2
-Die                                            3,646.72 x 2,281.54 um 3,646.72 x 2,281.54 um
-Starting utilization                           62.1%                  68.5%
-=============================================  =====================  =====================
+=============================================  ======================  ======================
+Quantity                                       Frozen RTL              RTL of commit 658da46
+=============================================  ======================  ======================
+Cells after synthesis (``NUM_CODERS`` = 2)     195,366                 216,138
+Flops, all but 9 swapped to scan flops         36,984                  40,658
+Cell area with scan flops                      3,761,915 um2           4,148,611 um2
+SRAM area with halos                           2,030,017 um2           2,030,017 um2
+Core area                                      8,084,607 um2           8,084,607 um2
+Die                                            3,646.72 x 2,281.54 um  3,646.72 x 2,281.54 um
+Starting utilization                           62.1%                   68.5%
+=============================================  ======================  ======================
 
 The present RTL misses the 62% target. At 62% it would need a 3,787.84 x 2,368.48 um die, and the
 miss is listed in ``signoff/pending`` (``floorplan-utilization``). The SRAM area counts the streets
@@ -169,13 +169,12 @@ The rails join TopMetal1 through stacked vias where the straps cross them, and t
 along the rails merge with those stacks; the SRAMs' Metal5 straps join TopMetal1 at every crossing. The SRAMs' ``VDD!`` and ``VDDARRAY!`` both go to VDD and ``VSS!`` to
 VSS. The TopMetal1 straps are the block's supply pins.
 
-The supply enters at five taps per rail. Three stand at a quarter, half and three quarters of the
-die's width, and the two western ones over the middle of the pool. The pool's Metal5 straps join
+The supply enters at five taps per rail. Three stand at half and three quarters of the die's
+width, and the two western ones over the middle of the pool. The pool's Metal5 straps join
 TopMetal1 only on the straps above it, and the rail straps stop short of it, so the current of the
-pool and of the input strip west of it crosses the pool on the pool's own straps. With the western
-taps at a quarter of the width, over the pool's east end, the BIST drop came to 1.99%, and with
-them 45 um east of the pool (layout 023) to 2.82%. Each VDD tap is on the VDD strap nearest its
-point and its VSS tap on the VSS strap beside it, at the same height. Sign-off's drop analysis
+pool and of the input strip west of it crosses the pool on the pool's own straps; the western taps
+stand over its middle to keep that path short. Each VDD tap is on the VDD strap nearest its point
+and its VSS tap on the VSS strap beside it, at the same height. Sign-off's drop analysis
 feeds the grid at these points only (``power.sources``).
 
 =================  ===================  ===================

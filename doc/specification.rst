@@ -127,7 +127,7 @@ Floorplan
 
 The die is a 1.6:1 rectangle, wider than tall, sized from the first synthesis at 62% starting utilization (standard-cell area with scan flops over the core less the SRAMs and their halos). Every SRAM is placed R0 or MX, so that the Metal5 straps cross its Metal4 supply stripes. Facing pin edges share an 80 um channel with narrow halos on the pin side, which leaves at least 60 um of rows for the capture registers, write pipeline and BIST compare logic. Elsewhere macros keep 20 um halos. Data flows west to east: the input strip and the pool on the west, the crossbar column beside it, the slope tables along the north edge, the coders below them, and the engine and egress at the east end. The physical specification gives the region sizes from the synthesized area.
 
-Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps, with a Metal5 and TopMetal1 core ring. TopMetal2 belongs to the chip. The supply enters at five TopMetal1 taps per rail at (W/4, H/4), (3W/4, H/4), (W/2, H/2), (W/4, 3H/4) and (3W/4, 3H/4).
+Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps, with a Metal5 and TopMetal1 core ring. TopMetal2 belongs to the chip. The supply enters at the five TopMetal1 taps per rail, two over the middle of the coefficient pool at H/4 and 3H/4 and three at (3W/4, H/4), (W/2, H/2) and (3W/4, 3H/4), as the physical specification's tap table gives them.
 
 The static drop limit is 2% at 1.25 times the highest of three loads (full-rate coding, scan shift, BIST on all twenty SRAMs), which is 1.6% (19 mV) at the load itself. BIST alone draws about 20 x 72.6 uW/MHz x 156.25 MHz = 227 mW in the SRAMs. The chip's own grid above this block takes its own share of the 2%, so the chip integration notes state the block's measured drop.
 

@@ -206,6 +206,7 @@ The sign-off's mutants check draws 30 mutants of the whole design and 20 of its 
 
 * 26 (commit 3886d63), the BIST clock gate's test enable inverted. In functional operation the gate is then always open, and the BIST logic stands still while its start flag is low, so nothing changes at the ports, and the bench cannot see it. The clock-gate monitor below fails on it.
 * 28, the last stage of the BIST start synchronizer without a reset. The controller's reset is the synchronized core reset, which stays low for at least two clock edges after ``rst_n`` rises, and those edges clear the stage while everything it drives is still in reset. It is equivalent in functional operation.
+
 On the RTL of commit 658da46, with the live-window count and the new byte stuffers, the check passed again (``--only lock,design,bench,coverage,mutants,faults``, run 023, and with the function group on layout 024) with survivors 16, 28, 101 and 103. Mutant 103 is the former 105 and 28 is unchanged. The two new ones stand as weaknesses of the bench, and neither unit bench catches them either (``tests/unit/datapath`` passes 47 of 47 with 16 planted, and ``tests/unit/coder`` 6 of 6 with 101):
 
 * 16, ``!window_done`` stuck at 1 in the crossbar's live-window count. The count then rises when a window's first round starts in the very cycle of another window's ``window_done``, and the decrement is lost. Each such coincidence leaves the count one too high, so after three the coders would wait for a window that is not there. No run makes the two events meet in one cycle, and no test drives them together.
