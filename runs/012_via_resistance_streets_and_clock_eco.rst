@@ -1,5 +1,5 @@
 012 Via resistance, streets between the slope table columns, and a clock ECO
-==========================================================================
+============================================================================
 
 Run 011 left sign-off's timing of layout 011j at -0.293 ns of setup (12 endpoints from one
 slope table capture register into the truncation engine), -0.043 ns of hold in shift, one slew
@@ -78,7 +78,7 @@ Run         Change                                    Setup       Total       Ho
 012b        two rounds, area_per_period 20            -0.81 ns    -54.60 ns   +0.11
 012c        two rounds                                -0.53 ns    -6.82 ns    +0.11
 012d        streets, clock ECO, two rounds            -0.02 ns    -0.06 ns    +0.08
-012e        constraints after the wires, three rounds +0.04 ns    0.00 ns     +0.09
+012e        constraints after the wires, 3 rounds     +0.04 ns    0.00 ns     +0.09
 ==========  ========================================  ==========  ==========  =======
 
 Figures are the ECO's own timing on its extraction at the slow (setup) and fast (hold) corner in

@@ -1,5 +1,5 @@
 014 Dead scan_out drivers and the shift port skew
-================================================
+=================================================
 
 Layout 013 left two sign-off misses after the coders' clock gates: ``structure`` found two
 drivers on every ``scan_out`` port, and ``clocks`` found four slope-bank BIST stages 0.613 ns

@@ -1,5 +1,5 @@
 015 Register pairing of the cleanup pass, and the last ECO under the shift mode
-=============================================================================
+===============================================================================
 
 From layout 011j to 014 the sign-off's ``rtl`` check reported 344 of 37,596 registers in the
 cleanup passes with next states that differ from the RTL, while its own ``equiv`` check and the
