@@ -233,4 +233,4 @@ The long paths of the datapath all end in registers next to their loads. The poo
 Unit tests
 ~~~~~~~~~~
 
-The unit benches are in ``tests/unit/datapath`` and run under Verilator with the PDK's SRAM models, through ``run.sh``. The pool path bench drives ingress, distributor, pool and crossbar with random gaps on the west port, random ``coder_hold``, random ``win_ready``, spells of ``enable`` low, and a ``window_done`` pulse for each window up to about 3,000 cycles after its last code-block is done. Behavioural coders check that each one receives exactly the 256 quads of its code-block, in order, with the right descriptor held to the end, and no more than three quads after a hold. The bench also checks that at most three windows are live, from the first round to ``window_done``, and that the count does reach three. The windows are 1, 3, 4, 5, 512, 2, 512 (without ``close``), 7, 1, 1 and 6 code-blocks long, with one wrong index and two wrong ``coef_first`` beats, at ``NUM_CODERS`` 2, 3 and 4. The egress bench checks that every chunk arrives once and in order under random ``strm_ready``, that the port runs at one chunk per cycle when every source requests, and that no source waits more than one turn. Each bench is run once with a deliberately wrong expectation and must fail.
+The unit benches are in ``tests/unit/datapath`` and run under Verilator with the PDK's SRAM models, through ``run.sh``. The pool path bench drives ingress, distributor, pool and crossbar with random gaps on the west port, random ``coder_hold``, random ``win_ready``, spells of ``enable`` low, and a ``window_done`` pulse for each window up to about 3,000 cycles after its last code-block is done. Behavioural coders check that each one receives exactly the 256 quads of its code-block, in order, with the right descriptor held to the end, and no more than three quads after a hold. The bench also checks that at most three windows are live, from the first round to ``window_done``, and that the count does reach three. The windows are 1, 3, 4, 5, 512, 2, 512 (without ``close``), 7, 1, 1 and 6 code-blocks long, with one wrong index and two wrong ``coef_first`` beats, at ``NUM_CODERS`` 2, 3 and 4. The window bench drives the crossbar alone and starts first rounds in the very cycle of another window's ``window_done``, at least six times a run, and checks from the ports that a first round starts at once below three live windows and is held at three until a window is decided. The egress bench checks that every chunk arrives once and in order under random ``strm_ready``, that the port runs at one chunk per cycle when every source requests, and that no source waits more than one turn. Each bench is run once with a deliberately wrong expectation and must fail.

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Datapath unit tests: lint, the pool path, stream egress and distortion benches
+# Datapath unit tests: lint, the pool path, the crossbar's window count, stream egress and distortion benches
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -85,6 +85,19 @@ for coders in 2 3 4; do
     done
   fi
 
+  build_bench tb_window $coders "$here/tb_window.sv" "$rtl/coef_crossbar.sv"
+  status=$?
+  result "build tb_window NUM_CODERS=$coders" $status
+  if [ $status -eq 0 ]; then
+    for seed in $seeds; do
+      log=$build/tb_window_${coders}_$seed.log
+      "$build/tb_window_$coders/Vtb_window" +verilator+seed+$seed > "$log" 2>&1
+      status=$?
+      grep -q "tb_window: PASS" "$log"
+      result "tb_window NUM_CODERS=$coders seed $seed" $((status | $?))
+    done
+  fi
+
   build_bench tb_egress $coders "$here/tb_egress.sv" "$rtl/stream_egress.sv"
   status=$?
   result "build tb_egress NUM_CODERS=$coders" $status
@@ -115,7 +128,7 @@ fi
 
 # Each bench is also run once with a deliberately wrong expectation, which it
 # must report as a failure.
-for binary in "$build/tb_datapath_4/Vtb_datapath" "$build/tb_egress_4/Vtb_egress" \
+for binary in "$build/tb_datapath_4/Vtb_datapath" "$build/tb_window_4/Vtb_window" "$build/tb_egress_4/Vtb_egress" \
               "$build/tb_distortion/Vtb_distortion"; do
   top=$(basename "$binary")
   top=${top#V}
