@@ -4,6 +4,7 @@
 import argparse
 import os
 import sys
+from collections import Counter
 
 import numpy as np
 
@@ -86,6 +87,74 @@ def edge_case(rng):
     return blocks
 
 
+def closing(samples, plane):
+    """Whether a lane closes with only VLC byte 0 made, and how its open MEL and VLC bytes meet."""
+    from htbc.cleanup import encode_cleanup
+    from htbc.packer import BackwardStuffer, ForwardStuffer
+
+    bits = encode_cleanup(samples, plane)
+    mel = ForwardStuffer(msb_first=True)
+    mel.extend(bits["mel"])
+    vlc = BackwardStuffer(vlc=True)
+    vlc.extend(bits["vlc"])
+    if not mel.mask():
+        meeting = "MEL empty"
+    elif not vlc.mask():
+        meeting = "VLC empty"
+    elif mel.mask() & vlc.mask():
+        meeting = "overlap"
+    elif (mel.value | vlc.value) == 0xFF:
+        meeting = "0xFF"
+    else:
+        meeting = "fit"
+    return len(vlc.data) == 1, meeting
+
+
+def sparse_block(rng, plane):
+    """Noise below the plane, and mostly a single sample just above it."""
+    samples = np.zeros((32, 32), dtype=np.int64)
+    if plane:
+        samples = rng.integers(0, 1 << plane, (32, 32)) * (rng.random((32, 32)) < 0.3)
+    draw = rng.random()
+    if draw < 0.6:
+        cells, spread = 1, 0
+    elif draw < 0.65:
+        cells, spread = 0, 0
+    else:
+        cells, spread = int(rng.integers(1, 4)), min(2, 14 - plane)
+    for _ in range(cells):
+        top = plane + int(rng.integers(0, spread + 1))
+        samples[rng.integers(0, 32), rng.integers(0, 32)] = int(rng.integers(1 << top, 1 << (top + 1)))
+    return samples | (rng.integers(0, 2, (32, 32)) << 15)
+
+
+def short_vlc_case(rng, share=8, draws=400):
+    """Sparse blocks, each kept while one of its lanes closes in a way still short of its share.
+
+    A lane that closes with only VLC byte 0 made keeps its MEL byte apart
+    even where the bits would fit, because byte 1 carries the low nibble of
+    Scup. The cleanup coder gets there with no significant quad, whose MEL
+    byte always meets the VLC one as 0xFF, or with a single significant quad
+    of u = 0 and a three-bit codeword that no quad of nonzero context
+    follows. Only about one draw in twenty gives the fitting kind, hence the
+    search.
+    """
+    tally = Counter()
+    blocks = []
+    for _ in range(draws):
+        plane0 = int(rng.integers(0, 15))
+        samples = sparse_block(rng, plane0)
+        plane1 = plane0
+        if rng.random() < 0.5:
+            plane1 = max(0, plane0 + int(rng.choice([-1, 1])))
+        kinds = [closing(samples, plane) for plane in (plane0, plane1)]
+        if all(tally[kind] >= share for kind in kinds):
+            continue
+        tally.update(kinds)
+        blocks.append((samples, plane0, plane1))
+    return blocks, tally
+
+
 def write_case(handle, name, blocks, gap, ready, result_ready, limit):
     handle.write(f"case {name} {gap} {ready} {result_ready} {len(blocks)} {limit}\n")
     for index, (samples, plane0, plane1) in enumerate(blocks):
@@ -117,6 +186,7 @@ def main():
     rng = np.random.default_rng(args.seed)
 
     os.makedirs(args.out, exist_ok=True)
+    short_vlc, tally = short_vlc_case(np.random.default_rng([args.seed, 7]))
     # Last field: the most cycles a block may take from block_start to its result, 0 for no limit
     cases = {
         "edges": (edge_case(rng), 0.2, 0.7, 0.8, 0),
@@ -125,12 +195,23 @@ def main():
         "fullscale": (full_scale_case(rng, 3), 0.0, 0.05, 0.3, 0),
         "sustained": (sustained_case(rng, args.blocks), 0.0, 1.0, 1.0, 300),
         "highrate": (high_rate_case(rng, args.blocks // 4), 0.0, 1.0, 1.0, 300),
+        "shortvlc": (short_vlc, 0.1, 0.5, 0.7, 0),
     }
     for name, (blocks, gap, ready, result_ready, limit) in cases.items():
         with open(os.path.join(args.out, f"{name}.txt"), "w") as handle:
             write_case(handle, name, blocks, gap, ready, result_ready, limit)
         print(f"{name}: {len(blocks)} blocks")
 
+    # Closings of the short VLC streams
+    for second, opening in ((True, "only VLC byte 0 made"), (False, "a later VLC byte open")):
+        kinds = {meeting: number for (byte, meeting), number in sorted(tally.items()) if byte == second}
+        listed = ", ".join(f"{meeting} {number}" for meeting, number in kinds.items())
+        print(f"shortvlc: {sum(kinds.values())} of {2 * len(short_vlc)} lanes close with {opening} ({listed})")
+    if not tally[(True, "fit")]:
+        print("shortvlc: FAIL, no lane closes with only VLC byte 0 made and MEL bits that would fit beside it")
+        return 1
+    return 0
+
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -12,7 +12,7 @@ SOURCES = [
     "ht_coder.sv", "ht_lane.sv", "ht_refine.sv", "ht_distortion.sv",
     "byte_packer.sv", "byte_stuffer.sv", "sync_fifo.sv",
 ]
-CASES = ["edges", "random", "stress", "fullscale", "sustained", "highrate"]
+CASES = ["edges", "random", "stress", "fullscale", "sustained", "highrate", "shortvlc"]
 
 
 def run(command, **kwargs):
@@ -30,6 +30,9 @@ def main():
     parser.add_argument("--blocks", type=int, default=40)
     parser.add_argument("--cases", nargs="*", default=CASES)
     args = parser.parse_args()
+    for folder in args.rtl:
+        if not os.path.isdir(folder):
+            parser.error(f"--rtl {folder} is not a folder")
 
     vectors = os.path.join(args.build, "vectors")
     objects = os.path.join(args.build, "obj")
@@ -44,14 +47,26 @@ def main():
     if status:
         return status
 
+    # A listed source is taken from the first folder that holds it. Searching
+    # with -y alone would not do, because a file named on the command line
+    # wins over the search.
+    folders = [os.path.abspath(folder) for folder in args.rtl] + [os.path.join(ROOT, "rtl")]
+    sources = []
+    for name in SOURCES:
+        path = next(os.path.join(folder, name) for folder in folders
+                    if os.path.isfile(os.path.join(folder, name)))
+        if os.path.dirname(path) != folders[-1]:
+            print(f"{name} replaced by {path}")
+        sources.append(path)
+
     search = []
-    for folder in args.rtl + [os.path.join(ROOT, "rtl")]:
+    for folder in folders:
         search += ["-y", folder]
     command = ["verilator", "--cc", "--exe", "--build", "-j", "4", "-O2", "--assert",
                "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", "ht_coder", "-Mdir", objects,
                "-CFLAGS", "-O2", "-o", "tb_coder"] + search
-    command += [os.path.join(ROOT, "rtl", name) for name in SOURCES]
+    command += sources
     command += [os.path.join(HERE, "tb_coder.cpp")]
     status = run(command, stdout=subprocess.DEVNULL)
     if status:
