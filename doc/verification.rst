@@ -207,10 +207,10 @@ The sign-off's mutants check draws 30 mutants of the whole design and 20 of its 
 * 26 (commit 3886d63), the BIST clock gate's test enable inverted. In functional operation the gate is then always open, and the BIST logic stands still while its start flag is low, so nothing changes at the ports, and the bench cannot see it. The clock-gate monitor below fails on it.
 * 28, the last stage of the BIST start synchronizer without a reset. The controller's reset is the synchronized core reset, which stays low for at least two clock edges after ``rst_n`` rises, and those edges clear the stage while everything it drives is still in reset. It is equivalent in functional operation.
 
-On the RTL of commit 658da46, with the live-window count and the new byte stuffers, the check passed again (``--only lock,design,bench,coverage,mutants,faults``, run 023, and with the function group on layout 024) with survivors 16, 28, 101 and 103. Mutant 103 is the former 105 and 28 is unchanged. The two new ones stand as weaknesses of the bench, and neither unit bench catches them either (``tests/unit/datapath`` passes 47 of 47 with 16 planted, and ``tests/unit/coder`` 6 of 6 with 101):
+On the RTL of commit 658da46, with the live-window count and the new byte stuffers, the check passed again (``--only lock,design,bench,coverage,mutants,faults``, run 023, and with the function group on layout 024) with survivors 16, 28, 101 and 103. Mutant 103 is the former 105 and 28 is unchanged. The two new ones stay weaknesses of the top-level bench, and each now fails a unit bench written for it:
 
-* 16, ``!window_done`` stuck at 1 in the crossbar's live-window count. The count then rises when a window's first round starts in the very cycle of another window's ``window_done``, and the decrement is lost. Each such coincidence leaves the count one too high, so after three the coders would wait for a window that is not there. No run makes the two events meet in one cycle, and no test drives them together.
-* 101, ``made == 1`` read as ``made == 0`` in the byte stuffer's ``tail_second`` of the VLC stream. The VLC stuffer counts its first byte from the start, so the mutant drops the case of a VLC stream that ends with only the Scup bytes made. That only touches a code-block whose VLC stream holds fewer than four bits, where the fuse of the MEL and VLC closing bytes is then decided as if a second VLC byte had been made. No run fails with it, and the cases were not searched for such a code-block.
+* 16, ``!window_done`` stuck at 1 in the crossbar's live-window count. The count then rises when a window's first round starts in the very cycle of another window's ``window_done``, and the decrement is lost. Each such coincidence leaves the count one too high, so after three the coders would wait for a window that is not there. No top-level run makes the two events meet in one cycle. The crossbar bench ``tb_window`` (``tests/unit/datapath``) drives the crossbar alone, starts first rounds in the cycle of a ``window_done`` on purpose (16 to 36 times a run, and it fails below 6), and checks from the ports that a first round starts at once below three live windows and is held at three. With the mutant planted, all nine of its runs (two to four coders, three seeds) fail with "first round of window 4 held at a live count of 1" or the like, and the other 51 steps of the datapath tests still pass.
+* 101, ``made == 1`` read as ``made == 0`` in the byte stuffer's ``tail_second``. The VLC stuffer's byte count starts at 1, so with the mutant ``tail_second`` never rises for the VLC stream, and the MEL and VLC closing bytes may fuse while the VLC stream's second byte is still open. A lane closes with only the first VLC byte made when its VLC stream holds 0 or 3 bits. With 0 bits the last MEL byte meets it as 0xFF, where nothing fuses, so only a single significant quad with a 3-bit codeword shows the mutant, and only where the MEL stream's last byte has room (69 of the 1,024 single-sample positions of a 32 x 32 code-block, none in the first line-pair). The coder bench's ``shortvlc`` case (``tests/unit/coder``) draws sparse code-blocks until every kind of close is seen (29 of 68 lanes close with only the first VLC byte made on seed 1, 9 of them with room for the MEL bits) and fails on it, with the six other cases passing. The bench's ``--rtl`` folder was at first not used for the modules it names, so a copy with the mutant planted had run the unchanged byte stuffer. It now takes each of them from the first folder that holds it and prints the replacement.
 * 105 (103 on commit 658da46), the distortion unit's ``cleanup_ready`` of coder 0, lane 0, set by the start. The results are then taken as soon as the refinement side is done, without waiting for the cleanup sums. In the whole block the refinement pass raises its done three cycles after the last quad at plane 0, and the results are then taken five cycles early but still after the sums have settled, so every value the bench compares is the same (2,902 results over the twelve runs, compared one by one on a scratch copy; only ``codeblock_cycles`` moves, 290 against 291). No value at the ports changes, and the Mopti-HTBC interface leaves the order and timing of the chunks free, so no top-level check can judge the one cycle it gains. The unit bench ``tb_distortion`` (``tests/unit/datapath``) drives the unit alone, with the refinement done from long before to long after the last quad, and fails on it (1,188 errors on seed 1). It also checks that ``distortion_valid`` rises exactly in the cycle that the coding passes document gives (22 cycles after the last cleanup quad or 14 after ``refine_done``, whichever is later) and that the results hold until the next start. Copies of the RTL with either age threshold of ``settled`` lowered by one cycle fail it (835 and 237 errors on seed 1), as does a copy that drops ``distortion_valid`` once both ages reach 15; the bench without the latency check passed the first two.
 
 The ``extremes`` run first failed on the RTL. Under ``strm_ready`` back-pressure the SigProp and MagRef sub-streams of lane 1 of one or two code-blocks lost or doubled a bit from some byte on. The refinement pass held the coefficient quads only six quads before the next line-pair overwrote the stripe in use, which is less than the latency of the hold itself. At two coders the existing ``backpressure`` run failed the same way. Both pass since the hold comes four quads after the pass's need.
