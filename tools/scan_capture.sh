@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # Stuck-at faults on the clock gates, each shown by scan loads and captures in poppy
-# usage: tools/scan_capture.sh NETLIST CHAINS [OUTPUT_DIR]
+# usage: tools/scan_capture.sh NETLIST CHAINS [OUTPUT_DIR [power-on|flush]]
 set -euo pipefail
 
-if [ $# -lt 2 ] || [ $# -gt 3 ]; then
-  echo "usage: $0 NETLIST CHAINS [OUTPUT_DIR]" >&2
+if [ $# -lt 2 ] || [ $# -gt 4 ]; then
+  echo "usage: $0 NETLIST CHAINS [OUTPUT_DIR [power-on|flush]]" >&2
   exit 2
 fi
 
@@ -12,11 +12,20 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=$(realpath "$1")
 chains=$(realpath "$2")
 out=$(realpath -m "${3:-$root/build/scan_capture}")
+start=${4:-power-on}
 threads=${THREADS:-4}
 jobs=${CAPTURE_JOBS:-2}
 limit=${SCAN_CAPTURE_TIMEOUT:-900}
 # every run starts from the same random state of the registers; the SRAMs start unknown
 seed=${SCAN_CAPTURE_SEED:-7}
+
+# power-on: the test starts from the flops' unknown state, and signoff/pending may list misses;
+# flush: a load first replaces that state, and every fault must be detected
+case "$start" in
+  power-on) flush=(); listed=(--listed "$root/signoff/pending") ;;
+  flush) flush=(+flush); listed=() ;;
+  *) echo "scan capture: start '$start' is neither power-on nor flush" >&2; exit 2 ;;
+esac
 
 for file in "$netlist" "$chains"; do
   if [ ! -f "$file" ]; then
@@ -38,7 +47,7 @@ mkdir -p "$out/include"
 sites=$(python3 "$root/scripts/scan_capture.py" instrument "$netlist" "$out/netlist.v" \
   "$out/include/fault_sites.svh" "$out/sites.txt")
 shift=$(python3 "$root/scripts/scan_capture.py" patterns "$chains" "$out/patterns.txt")
-echo "scan capture: $netlist, $sites fault sites, $shift shift cycles a load"
+echo "scan capture: $netlist, $sites fault sites, $shift shift cycles a load, $start start"
 
 # one run without a fault, then each site stuck at 0 and at 1; the first builds the cache
 run() {
@@ -50,8 +59,11 @@ run() {
       -v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v" \
       -v "$srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v" -v "$srams/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
       -v "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-      +shift="$shift" +patterns="$out/patterns.txt" +capture="$out/$name.txt" +fault="$site" +stuck="$value" \
+      +shift="$shift" +patterns="$out/patterns.txt" +capture="$out/$name.txt" +fault="$site" +stuck="$value" "${flush[@]}" \
     ) > "$out/$name.log" 2>&1 || status=$?
+  if [ ${#flush[@]} -ne 0 ] && ! grep -q "^capture bench: flush load done" "$out/$name.log"; then
+    status=1
+  fi
   if [ $status -ne 0 ] || ! grep -q "^capture bench: 2 loads and" "$out/$name.log"; then
     tail -n 20 "$out/$name.log"
     echo "scan capture: run $name did not finish (exit $status)"
@@ -85,7 +97,7 @@ if [ $failed -ne 0 ]; then
 fi
 
 if python3 "$root/scripts/scan_capture.py" check "$chains" "$out/sites.txt" "$out/good.txt" "${faults[@]}" \
-    --listed "$root/signoff/pending" --report "$out/report.txt"; then
+    "${listed[@]}" --report "$out/report.txt"; then
   echo "scan capture: PASS"
 else
   echo "scan capture: FAIL, see $out/report.txt"

@@ -17,7 +17,7 @@ EQUIV_VERSION = eqcheck --version
 # equivalence of a netlist with the RTL, and the simulations of the final netlist
 equiv_run = NUM_CODERS=$(NUM_CODERS) EQUIV_THREADS=4 bash tools/equiv.sh $(1)
 scan_shift_run = THREADS=4 bash tools/scan_shift.sh $(1) $(2) $(3)
-scan_capture_run = THREADS=4 CAPTURE_JOBS=2 bash tools/scan_capture.sh $(1) $(2) $(3)
+scan_capture_run = THREADS=4 CAPTURE_JOBS=2 bash tools/scan_capture.sh $(1) $(2) $(3) $(4)
 xcheck_run = bash tools/xcheck.sh $(1) $(2)
 
 # one coder synthesized alone with its sub-units' borders kept, and its cells by sub-unit
