@@ -189,8 +189,9 @@ equiv-final: $(FLOW_DIR)/7_final.odb
 # Scan shift through every chain, and no unknown control output after reset, on the final netlist
 scan-sim: $(FLOW_DIR)/7_final.odb
 	$(call scan_shift_run,$(FLOW_DIR)/7_final.v,$(FLOW_DIR)/3_place.chains,$(BUILD)/scan_sim)
-# Stuck-at faults on the clock gate pins, each detected by scan loads and captures; the
-# comparison must fail on a run without a fault and on a fault credited to another unit's gate
+# Stuck-at faults on the clock gate pins, each detected by scan loads and captures, once from
+# the flops' power-on state and once after a flush load; the comparison must fail on a run
+# without a fault and on a fault credited to another unit's gate
 scan-capture: $(FLOW_DIR)/7_final.odb
 	$(call scan_capture_run,$(FLOW_DIR)/7_final.v,$(FLOW_DIR)/3_place.chains,$(BUILD)/scan_capture)
 	! python3 scripts/scan_capture.py check $(FLOW_DIR)/3_place.chains $(BUILD)/scan_capture/sites.txt \
@@ -199,7 +200,11 @@ scan-capture: $(FLOW_DIR)/7_final.odb
 	! python3 scripts/scan_capture.py check $(FLOW_DIR)/3_place.chains $(BUILD)/scan_capture/sites.txt \
 	    $(BUILD)/scan_capture/good.txt 2:0:$(BUILD)/scan_capture/site0_sa0.txt >$(BUILD)/scan_capture/bad_coder.txt
 	grep -q "FAIL  differences outside the gated unit" $(BUILD)/scan_capture/bad_coder.txt
-	@echo "scan capture: both bad inputs failed the comparison"
+	$(call scan_capture_run,$(FLOW_DIR)/7_final.v,$(FLOW_DIR)/3_place.chains,$(BUILD)/scan_capture_flush,flush)
+	! python3 scripts/scan_capture.py check $(FLOW_DIR)/3_place.chains $(BUILD)/scan_capture_flush/sites.txt \
+	    $(BUILD)/scan_capture_flush/good.txt 3:0:$(BUILD)/scan_capture_flush/good.txt >$(BUILD)/scan_capture_flush/bad_none.txt
+	grep -q "FAIL  not detected" $(BUILD)/scan_capture_flush/bad_none.txt
+	@echo "scan capture: the bad inputs failed the comparison"
 xcheck: $(FLOW_DIR)/7_final.odb
 	$(call xcheck_run,$(FLOW_DIR)/7_final.v,$(BUILD)/xcheck)
 

@@ -256,7 +256,8 @@ def check(args):
             sys.exit(f"site {number} out of range")
         site = sites[number]
         words, _ = read_capture(path, cycles, sites)
-        # window 0 unloads the state left by the resets and the TAP's setup, and window L + 1
+        # window 0 unloads the state left by the resets and the TAP's setup (or by the flush
+        # load), and window L + 1
         # what capture L loaded
         windows = [0] * (LOADS + 1)
         outside = [[] for _ in windows]

@@ -206,6 +206,16 @@ module scan_capture_tb;
     scan_en = 1'b1;
     after_edge();
 
+    // With +flush, a first load of load 0's bits replaces every flop's unknown start, since
+    // unknown bits that pass the BIST hold flops make the gates' enables unknown in the shift
+    if ($test$plusargs("flush")) begin
+      for (int i = 0; i < shift; i++) begin
+        scan_in = pattern[i];
+        after_edge();
+      end
+      $display("capture bench: flush load done at %t", $realtime);
+    end
+
     // The fault stands from the test's first shift cycle, so the faulty and fault-free runs
     // enter it in the same state, the SRAMs' contents included
     if (fault >= 0) begin
