@@ -38,7 +38,7 @@ help:
 	@echo "make final      final netlist and database ($(FLOW_DIR)/7_final.odb, .def, .v)"
 	@echo "make gds        GDS merged with the kit's cells ($(FLOW_DIR)/7_final.gds)"
 	@echo "make handoff    GDS, LEF, netlist, SPEF, SDC and Liberty for integration ($(HANDOFF_DIR))"
-	@echo "make handoff-check the slow Liberty view's strm_valid arc against sign-off's parasitics"
+	@echo "make handoff-check the slow and fast Liberty views' strm_valid arcs against sign-off's parasitics"
 	@echo "make bench-rates the testbench's runs at four coders and at high coded rates"
 	@echo "make coder-units one coder synthesized alone, its cells by sub-unit ($(CODER_UNITS_DIR)/units.txt)"
 	@echo "make check      the floorplan and scan checks on the placed layout"
@@ -164,17 +164,27 @@ handoff: $(FLOW_DIR)/7_final.gds
 # on the parasitics that sign-off's timing group extracted. The view has no driving cell on its
 # clock pin, so it is read at the transition that the SDC's driving cell gives the clock port,
 # plus that port's arrival, and at the port's load plus the view's pin capacitance, as the chip
-# would time it. Arrivals 5% late must fail the comparison.
+# would time it. Arrivals 5% late must fail the comparison. The fast view's earliest arc is
+# compared likewise with the fast corner's earliest arrival, which the slow view must fail, so
+# that a fast view written with the slow corner's delays cannot hide a hold miss at the top.
 SIGNOFF_SPEF ?= $(BUILD)/signoff/timing/parasitics/slow_1p08V_125C.spef
+SIGNOFF_FAST_SPEF ?= $(BUILD)/signoff/timing/parasitics/fast_1p32V_m40C.spef
 handoff-check:
 	@test -f $(SIGNOFF_SPEF) || { echo "handoff check: no sign-off parasitics at $(SIGNOFF_SPEF)"; exit 1; }
+	@test -f $(SIGNOFF_FAST_SPEF) || { echo "handoff check: no sign-off parasitics at $(SIGNOFF_FAST_SPEF)"; exit 1; }
 	@test -f $(HANDOFF_DIR)/mopti_htbc_slow.lib || { echo "handoff check: no slow view, run make handoff"; exit 1; }
+	@test -f $(HANDOFF_DIR)/mopti_htbc_fast.lib || { echo "handoff check: no fast view, run make handoff"; exit 1; }
 	ARRIVAL_CORNER=slow ARRIVAL_SPEF=$(SIGNOFF_SPEF) ARRIVAL_PORTS=strm_valid ARRIVAL_OUT=$(HANDOFF_DIR)/arrivals.txt \
 	    $(call pnr_run,scripts/port_arrival.tcl,$(HANDOFF_DIR)/arrivals.log)
 	python3 scripts/liberty_arc.py $(HANDOFF_DIR)/mopti_htbc_slow.lib $(HANDOFF_DIR)/arrivals.txt
 	awk '$$1 == "ARRIVAL" { $$4 = sprintf("%.4f", $$4 * 1.05) } { print }' $(HANDOFF_DIR)/arrivals.txt > $(HANDOFF_DIR)/arrivals_late.txt
 	! python3 scripts/liberty_arc.py $(HANDOFF_DIR)/mopti_htbc_slow.lib $(HANDOFF_DIR)/arrivals_late.txt
 	@echo "handoff check: the late arrivals failed the comparison"
+	ARRIVAL_CORNER=fast ARRIVAL_DELAY=min ARRIVAL_SPEF=$(SIGNOFF_FAST_SPEF) ARRIVAL_PORTS=strm_valid \
+	    ARRIVAL_OUT=$(HANDOFF_DIR)/arrivals_fast.txt $(call pnr_run,scripts/port_arrival.tcl,$(HANDOFF_DIR)/arrivals_fast.log)
+	python3 scripts/liberty_arc.py --delay min $(HANDOFF_DIR)/mopti_htbc_fast.lib $(HANDOFF_DIR)/arrivals_fast.txt
+	! python3 scripts/liberty_arc.py --delay min $(HANDOFF_DIR)/mopti_htbc_slow.lib $(HANDOFF_DIR)/arrivals_fast.txt
+	@echo "handoff check: the slow view failed against the fast arrivals"
 
 # The testbench's runs at other coder counts and at high coded rates
 bench-rates:

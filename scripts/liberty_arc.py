@@ -10,6 +10,8 @@ parser.add_argument("arrivals", help="ARRIVAL and CLOCK lines from scripts/port_
 parser.add_argument("--port", default="strm_valid")
 parser.add_argument("--clock", default="clk")
 parser.add_argument("--load", type=float, default=0.020, help="output load in pF, as the port constraints set")
+parser.add_argument("--delay", choices=("max", "min"), default="max",
+                    help="compare the latest (max) or earliest (min) of the arcs from the clock")
 parser.add_argument("--tolerance", type=float, default=0.03, help="largest relative difference")
 args = parser.parse_args()
 
@@ -62,7 +64,7 @@ if not pin_capacitance:
     fail(f"no capacitance on pin {args.port}")
 pin_capacitance = float(pin_capacitance[1])
 
-# a port may have several arcs from one clock; the timer's arrival is the latest
+# a port may have several arcs from one clock; the timer's arrival is the latest or the earliest
 tables = {"cell_rise": [], "cell_fall": []}
 for found in re.finditer(r"timing\s*\(\s*\)", pin_body):
     body = group_body(pin_body, found.end())
@@ -127,11 +129,12 @@ for edge, kind in (("rise", "cell_rise"), ("fall", "cell_fall")):
     if (args.port, edge) not in clock_port:
         fail(f"no clock port line for the {edge} arrival of {args.port} in {args.arrivals}")
     transition, clock_arrival = clock_port[(args.port, edge)]
-    model = clock_arrival + max(table_value(*table, transition) for table in tables[kind])
+    pick = max if args.delay == "max" else min
+    model = clock_arrival + pick(table_value(*table, transition) for table in tables[kind])
     timer = measured[(args.port, edge)]
     difference = abs(model - timer) / timer
     worst = max(worst, difference)
-    print(f"{args.clock} to {args.port} {edge}: view {model:.4f} ns, timer {timer:.4f} ns, {100 * difference:.2f}%")
+    print(f"{args.clock} to {args.port} {edge} ({args.delay}): view {model:.4f} ns, timer {timer:.4f} ns, {100 * difference:.2f}%")
 if worst > args.tolerance:
     fail(f"the view differs from the timer by {100 * worst:.2f}%, more than {100 * args.tolerance:.1f}%")
 print(f"PASS  the view agrees with the timer within {100 * args.tolerance:.1f}%")

@@ -1,11 +1,15 @@
 # Clock-to-output arrivals at the ports of the final layout, on given parasitics, in func at one
 # corner, with the clock port's arrival and transition from the SDC's driving cell
 #
-# Environment: ARRIVAL_CORNER (slow or fast), ARRIVAL_SPEF, ARRIVAL_PORTS, ARRIVAL_OUT.
+# Environment: ARRIVAL_CORNER (slow or fast), ARRIVAL_SPEF, ARRIVAL_PORTS, ARRIVAL_OUT and
+# ARRIVAL_DELAY (max, the default, or min).
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set corner $::env(ARRIVAL_CORNER)
+set path_delay max
+if {[info exists ::env(ARRIVAL_DELAY)]} { set path_delay $::env(ARRIVAL_DELAY) }
+if {$path_delay ni {max min}} { error "ARRIVAL_DELAY is $path_delay, not max or min" }
 set files [dict get {
     slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
     fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
@@ -33,11 +37,11 @@ set channel [open $::env(ARRIVAL_OUT) w]
 set report $::env(ARRIVAL_OUT).paths
 foreach port $::env(ARRIVAL_PORTS) {
     foreach edge {rise fall} {
-        set path [find_timing_paths -${edge}_to [get_ports $port] -path_delay max -corner $corner]
+        set path [find_timing_paths -${edge}_to [get_ports $port] -path_delay $path_delay -corner $corner]
         if {[llength $path] != 1} { error "no path to $port ($edge)" }
         puts $channel [format "ARRIVAL %s %s %.4f" $port $edge [get_property $path arrival]]
 
-        report_checks -${edge}_to [get_ports $port] -path_delay max -corner $corner \
+        report_checks -${edge}_to [get_ports $port] -path_delay $path_delay -corner $corner \
             -format full_clock_expanded -fields {slew} -digits 4 > $report
         set text [read [set handle [open $report]]]
         close $handle
