@@ -284,8 +284,8 @@ The clock gates on the coders were reviewed by a reader given only the requireme
      - With ``test_mode`` forcing the enable, a stuck-at fault on the enable could not be tested.
      - low
      - Removed with E2: ``dp_hold`` comes from scan flops.
-     - ``make scan-capture``: two scan loads that open the BIST controller's gate and close the coders', then the other way round, each followed by one capture clock, on the final netlist, once without a fault and once with each pin of the three gates (both coders' and the BIST controller's) stuck at 0 and at 1 (run 020); no pattern generation for the rest of the block
-     - partly on 024: the enable stuck at 0 and at 1 on each gate is detected at a capture, with every differing bit of that capture in the gated unit, and the test enable stuck at 1 likewise; the test enable stuck at 0 is detected in the shift on coder 0's gate and the BIST controller's, and not on coder 1's, a miss listed in ``signoff/pending`` under ``scan-capture`` (all twelve passed on 016)
+     - ``make scan-capture``: two scan loads that open the BIST controller's gate and close the coders', then the other way round, each followed by one capture clock, on the final netlist, once without a fault and once with each pin of the three gates (both coders' and the BIST controller's) stuck at 0 and at 1 (run 020), from the power-on state and again after a flush load (run 025); no pattern generation for the rest of the block
+     - pass on 024 after a flush load: all twelve faults detected, and each enable fault and test enable stuck at 1 with every differing bit of its first differing capture in the gated unit (run 025). From the power-on state the test enable of coder 1's gate stuck at 0 gives only unknown bits, a miss listed in ``signoff/pending`` under ``scan-capture``
    * - E4
      - Each coder tree starts behind its gate, and the skew against the free branches may cost hold, port budgets or port skew.
      - medium

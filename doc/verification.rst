@@ -200,7 +200,7 @@ Run                  Result  Figures and notes
 ``bist_coupling``    pass    bank 5 (B1) named, fail map 0x00020
 ===================  ======  ============================================================
 
-All twelve runs take about 8 s of wall time together on the RTL. With ``NUM_CODERS`` at four (an earlier form of this bench that read the count from the instance), all twelve runs also passed (``samples_per_cycle`` 14.14, ``codeblock_cycles`` 297, ``truncation_cycles`` 3,567). The top-level bench is not run on a netlist by the project: a build of the flat synthesized netlist with the simulator had not finished after 25 minutes. The netlists are covered by the sign-off's own gate simulation, the equivalence proofs and the scan shift, clock gate fault (``make scan-capture``, run 020) and reset X simulations instead.
+All twelve runs take about 8 s of wall time together on the RTL. With ``NUM_CODERS`` at four (an earlier form of this bench that read the count from the instance), all twelve runs also passed (``samples_per_cycle`` 14.14, ``codeblock_cycles`` 297, ``truncation_cycles`` 3,567). The top-level bench is not run on a netlist by the project: a build of the flat synthesized netlist with the simulator had not finished after 25 minutes. The netlists are covered by the sign-off's own gate simulation, the equivalence proofs and the scan shift, clock gate fault (``make scan-capture``, runs 020 and 025) and reset X simulations instead.
 
 The sign-off's mutants check draws 30 mutants of the whole design and 20 of its control logic. On the RTL of commit 3886d63 it caught 28 and 19, with mutant 4 proved equivalent. Run ``truncation`` now ends with eight one-code-block windows whose budgets are held back, which killed two mutants of the window announcements (103 and 106) that had survived. Three survived there, and each stays listed here as a weakness of the bench. On the RTL of commit 7eaa318, with the coders' clock gates, and again on that of commit b1c723f (run 015: 29 of 30 and 19 of 20 caught, mutant 4 equivalent), the check passed with survivors 28 and 105; mutant 26 did not survive that draw, and the bench has no check of it:
 

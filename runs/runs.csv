@@ -43,3 +43,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 022_handoff_extraction_lockups_and_test_resets,signoff,-,-,-,-,-,-,d718cf7
 023_throughput_rtl_layout,signoff,0.013,-,0.083,-,0,6116397,dd440cc
 024_frozen_outline_layout,signoff,0.126,-,0.073,2048,0,6107889,e05a581
+025_clock_gate_faults_after_a_flush_load,own,-,-,-,-,-,-,4770884
