@@ -1,7 +1,8 @@
 """One lane: the cleanup pass at plane p, SigProp and MagRef at p - 1, lengths and distortions."""
 
 from .cleanup import encode_cleanup
-from .packer import pack_magref, pack_magsgn, pack_mel_vlc, pack_sigprop
+from .packer import (BackwardStuffer, ForwardStuffer, pack_magref, pack_magsgn, pack_mel_vlc,
+                     pack_sigprop)
 from .refine import magref, sigprop, split
 
 
@@ -59,6 +60,26 @@ def code_lane(samples, plane):
         "length": [cleanup_length, with_sigprop, with_magref],
         "distortion": distortions(samples, plane, newly),
     }
+
+
+def closing(samples, plane):
+    """Whether a lane closes with only VLC byte 0 made, and how its open MEL and VLC bytes meet."""
+    bits = encode_cleanup(samples, plane)
+    mel = ForwardStuffer(msb_first=True)
+    mel.extend(bits["mel"])
+    vlc = BackwardStuffer(vlc=True)
+    vlc.extend(bits["vlc"])
+    if not mel.mask():
+        meeting = "MEL empty"
+    elif not vlc.mask():
+        meeting = "VLC empty"
+    elif mel.mask() & vlc.mask():
+        meeting = "overlap"
+    elif (mel.value | vlc.value) == 0xFF:
+        meeting = "0xFF"
+    else:
+        meeting = "fit"
+    return len(vlc.data) == 1, meeting
 
 
 def layout_segments(streams, passes):

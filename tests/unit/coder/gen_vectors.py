@@ -87,29 +87,6 @@ def edge_case(rng):
     return blocks
 
 
-def closing(samples, plane):
-    """Whether a lane closes with only VLC byte 0 made, and how its open MEL and VLC bytes meet."""
-    from htbc.cleanup import encode_cleanup
-    from htbc.packer import BackwardStuffer, ForwardStuffer
-
-    bits = encode_cleanup(samples, plane)
-    mel = ForwardStuffer(msb_first=True)
-    mel.extend(bits["mel"])
-    vlc = BackwardStuffer(vlc=True)
-    vlc.extend(bits["vlc"])
-    if not mel.mask():
-        meeting = "MEL empty"
-    elif not vlc.mask():
-        meeting = "VLC empty"
-    elif mel.mask() & vlc.mask():
-        meeting = "overlap"
-    elif (mel.value | vlc.value) == 0xFF:
-        meeting = "0xFF"
-    else:
-        meeting = "fit"
-    return len(vlc.data) == 1, meeting
-
-
 def sparse_block(rng, plane):
     """Noise below the plane, and mostly a single sample just above it."""
     samples = np.zeros((32, 32), dtype=np.int64)
@@ -181,8 +158,8 @@ def main():
     parser.add_argument("--model", default=os.path.join(ROOT, "model"))
     args = parser.parse_args()
     sys.path.insert(0, args.model)
-    global code_lane
-    from htbc.lane import code_lane
+    global closing, code_lane
+    from htbc.lane import closing, code_lane
     rng = np.random.default_rng(args.seed)
 
     os.makedirs(args.out, exist_ok=True)
