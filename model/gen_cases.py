@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from htbc import block  # noqa: E402
 from htbc.block import descriptor  # noqa: E402
+from htbc.lane import closing  # noqa: E402
 from htbc.rate_control import window_total  # noqa: E402
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
@@ -196,6 +197,33 @@ def large_u_block(rng):
                 row, column = cells[n]
                 magnitude[row][column] = int(rng.integers(low, (1 << max(exponent - 1, 0)) + 1))
     return words(magnitude, rng.integers(0, 2, (SIZE, SIZE)))
+
+
+# Short VLC closes. A lane whose VLC stream holds three bits closes with only
+# VLC byte 0 made, and its last MEL byte must stay apart even where the bits
+# would fit, because byte 1 still takes the low nibble of Scup. A lone sample
+# of u = 0 gives that close at about 69 of the 1,024 positions and never in the
+# first line-pair, so positions are drawn until enough are found.
+
+def lone_sample_block(rng, plane):
+    """Sparse noise below the plane and one sample just above it."""
+    magnitude = rng.integers(0, 1 << plane, (SIZE, SIZE)) * (rng.random((SIZE, SIZE)) < 0.3)
+    row, column = rng.integers(0, SIZE, 2)
+    magnitude[row, column] = rng.integers(1 << plane, 2 << plane)
+    return words(magnitude, rng.integers(0, 2, (SIZE, SIZE)))
+
+
+def short_vlc_blocks(rng, count, draws=2000):
+    """Lone-sample code-blocks, each with the plane at which its MEL bits would fit beside VLC byte 0."""
+    found = []
+    for _ in range(draws):
+        plane = int(rng.integers(1, 15))
+        samples = lone_sample_block(rng, plane)
+        if closing(block.clean(samples), plane) == (True, "fit"):
+            found.append((samples, plane))
+            if len(found) == count:
+                return found
+    raise RuntimeError("%d of %d short VLC closes found in %d draws" % (len(found), count, draws))
 
 
 class Pool:
@@ -404,6 +432,7 @@ def short(rng):
 
 
 SWEEP_BLOCKS = 64
+SHORT_VLC_BLOCKS = 16
 
 
 def extremes(rng):
@@ -458,6 +487,19 @@ def extremes(rng):
     for slope in targets:
         total = window_total([record["entry"] for record in entries], slope + 1)
         window(plan, total)
+
+    # Short VLC closes on both lanes of every coder. Slot s of a window goes to
+    # coder s mod NUM_CODERS, and the close moves to the other lane from slot to
+    # slot and from window to window, so two or four coders each see it on both.
+    lone = [(pool.add(samples, subband=number % 4, plane=plane), plane)
+            for number, (samples, plane) in enumerate(short_vlc_blocks(rng, SHORT_VLC_BLOCKS))]
+    for start in range(0, len(lone), 4):
+        plan = []
+        for slot, (number, plane) in enumerate(lone[start:start + 4]):
+            other = plane + int(rng.choice((-1, 1)))
+            planes = (plane, other) if (slot + start // 4) % 2 == 0 else (other, plane)
+            plan.append((number, planes, weight_of(rng, pool.subbands[number])))
+        window(plan, None)
     return case
 
 
