@@ -142,6 +142,7 @@ The realistic code-blocks of the other cases leave much of the coder unused, so 
 * 64 code-blocks that sweep the CxtVLC table. The generator picks each quad's significance and its eps pattern so that the (first row, context, rho, eps) key is one not met before, and in the first row it steers the next quad's context toward keys still open. Magnitudes of 1 and 2 at plane 1 keep the exponent bound at 1 or 2, so every eps pattern can be reached. Together with the incidental keys of plane 0 they meet 1,245 of the 1,295 keys. They go in windows of 6, 5 and 7 in turn, so the last half of a window holds 3, 2 or 1 code-blocks.
 * The full-scale code-block of the ``backpressure`` case at planes 0 to 15.
 * Windows of two full-scale and two large-u code-blocks with weights from 3 to 40,000, one for each hull point of those four. The budget is the total kept one above that point's slope code, so the threshold must come out exactly one above it. Their distortion steps reach bit 43, so a wrong bit anywhere in the logarithm of a large value changes a threshold.
+* Four windows of four code-blocks, each with sparse noise below its plane and one sample of u = 0 just above it, placed where its lane closes with only the first VLC byte made and the last MEL byte has room beside it. The generator draws positions until it has 16 (about one in fifteen qualifies), and the close alternates between the lanes, so each lane of each coder sees it four times. Without them no top-level run checks whether the MEL and VLC closing bytes stay apart in that case.
 
 Figures
 -------
@@ -207,10 +208,10 @@ The sign-off's mutants check draws 30 mutants of the whole design and 20 of its 
 * 26 (commit 3886d63), the BIST clock gate's test enable inverted. In functional operation the gate is then always open, and the BIST logic stands still while its start flag is low, so nothing changes at the ports, and the bench cannot see it. The clock-gate monitor below fails on it.
 * 28, the last stage of the BIST start synchronizer without a reset. The controller's reset is the synchronized core reset, which stays low for at least two clock edges after ``rst_n`` rises, and those edges clear the stage while everything it drives is still in reset. It is equivalent in functional operation.
 
-On the RTL of commit 658da46, with the live-window count and the new byte stuffers, the check passed again (``--only lock,design,bench,coverage,mutants,faults``, run 023, and with the function group on layout 024) with survivors 16, 28, 101 and 103. Mutant 103 is the former 105 and 28 is unchanged. The two new ones stay weaknesses of the top-level bench, and each now fails a unit bench written for it:
+On the RTL of commit 658da46, with the live-window count and the new byte stuffers, the check passed again (``--only lock,design,bench,coverage,mutants,faults``, run 023, and with the function group on layout 024) with survivors 16, 28, 101 and 103. Mutant 103 is the former 105 and 28 is unchanged. The two new ones each fail a unit bench written for them now, and 101 also fails the ``extremes`` run, whose case now holds such code-blocks. With those cases the check passed again on the same RTL (``--only lock,design,bench,coverage,mutants,faults`` at commit afa8303: 28 of 30 and 19 of 20 caught, mutant 4 equivalent, survivors 16, 28 and 103):
 
 * 16, ``!window_done`` stuck at 1 in the crossbar's live-window count. The count then rises when a window's first round starts in the very cycle of another window's ``window_done``, and the decrement is lost. Each such coincidence leaves the count one too high, so after three the coders would wait for a window that is not there. No top-level run makes the two events meet in one cycle. The crossbar bench ``tb_window`` (``tests/unit/datapath``) drives the crossbar alone, starts first rounds in the cycle of a ``window_done`` on purpose (16 to 36 times a run, and it fails below 6), and checks from the ports that a first round starts at once below three live windows and is held at three. With the mutant planted, all nine of its runs (two to four coders, three seeds) fail with "first round of window 4 held at a live count of 1" or the like, and the other 51 steps of the datapath tests still pass.
-* 101, ``made == 1`` read as ``made == 0`` in the byte stuffer's ``tail_second``. The VLC stuffer's byte count starts at 1, so with the mutant ``tail_second`` never rises for the VLC stream, and the MEL and VLC closing bytes may fuse while the VLC stream's second byte is still open. A lane closes with only the first VLC byte made when its VLC stream holds 0 or 3 bits. With 0 bits the last MEL byte meets it as 0xFF, where nothing fuses, so only a single significant quad with a 3-bit codeword shows the mutant, and only where the MEL stream's last byte has room (69 of the 1,024 single-sample positions of a 32 x 32 code-block, none in the first line-pair). The coder bench's ``shortvlc`` case (``tests/unit/coder``) draws sparse code-blocks until every kind of close is seen (29 of 68 lanes close with only the first VLC byte made on seed 1, 9 of them with room for the MEL bits) and fails on it, with the six other cases passing. The bench's ``--rtl`` folder was at first not used for the modules it names, so a copy with the mutant planted had run the unchanged byte stuffer. It now takes each of them from the first folder that holds it and prints the replacement.
+* 101, ``made == 1`` read as ``made == 0`` in the byte stuffer's ``tail_second``. The VLC stuffer's byte count starts at 1, so with the mutant ``tail_second`` never rises for the VLC stream, and the MEL and VLC closing bytes may fuse while the VLC stream's second byte is still open. A lane closes with only the first VLC byte made when its VLC stream holds 0 or 3 bits. With 0 bits the last MEL byte meets it as 0xFF, where nothing fuses, so only a single significant quad with a 3-bit codeword shows the mutant, and only where the MEL stream's last byte has room (69 of the 1,024 single-sample positions of a 32 x 32 code-block, none in the first line-pair). The coder bench's ``shortvlc`` case (``tests/unit/coder``) draws sparse code-blocks until every kind of close is seen (29 of 68 lanes close with only the first VLC byte made on seed 1, 9 of them with room for the MEL bits) and fails on it, with the six other cases passing. The top-level ``extremes`` run fails on it too (32 stream bytes and 6 decisions wrong on the 16 lanes placed for it), and the sign-off's mutants check now counts it caught by that run. The bench's ``--rtl`` folder was at first not used for the modules it names, so a copy with the mutant planted had run the unchanged byte stuffer. It now takes each of them from the first folder that holds it and prints the replacement.
 * 105 (103 on commit 658da46), the distortion unit's ``cleanup_ready`` of coder 0, lane 0, set by the start. The results are then taken as soon as the refinement side is done, without waiting for the cleanup sums. In the whole block the refinement pass raises its done three cycles after the last quad at plane 0, and the results are then taken five cycles early but still after the sums have settled, so every value the bench compares is the same (2,902 results over the twelve runs, compared one by one on a scratch copy; only ``codeblock_cycles`` moves, 290 against 291). No value at the ports changes, and the Mopti-HTBC interface leaves the order and timing of the chunks free, so no top-level check can judge the one cycle it gains. The unit bench ``tb_distortion`` (``tests/unit/datapath``) drives the unit alone, with the refinement done from long before to long after the last quad, and fails on it (1,188 errors on seed 1). It also checks that ``distortion_valid`` rises exactly in the cycle that the coding passes document gives (22 cycles after the last cleanup quad or 14 after ``refine_done``, whichever is later) and that the results hold until the next start. Copies of the RTL with either age threshold of ``settled`` lowered by one cycle fail it (835 and 237 errors on seed 1), as does a copy that drops ``distortion_valid`` once both ages reach 15; the bench without the latency check passed the first two.
 
 The ``extremes`` run first failed on the RTL. Under ``strm_ready`` back-pressure the SigProp and MagRef sub-streams of lane 1 of one or two code-blocks lost or doubled a bit from some byte on. The refinement pass held the coefficient quads only six quads before the next line-pair overwrote the stripe in use, which is less than the latency of the hold itself. At two coders the existing ``backpressure`` run failed the same way. Both pass since the hold comes four quads after the pass's need.
