@@ -85,7 +85,7 @@ for coders in 2 3 4; do
     done
   fi
 
-  build_bench tb_window $coders "$here/tb_window.sv" "$rtl/coef_crossbar.sv"
+  build_bench tb_window $coders "$here/datapath_tb_pkg.sv" "$here/tb_window.sv" "$rtl/coef_crossbar.sv"
   status=$?
   result "build tb_window NUM_CODERS=$coders" $status
   if [ $status -eq 0 ]; then

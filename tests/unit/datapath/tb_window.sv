@@ -1,5 +1,7 @@
 // Crossbar bench for the live-window count, with window_done timed against first rounds
-module tb_window #(
+module tb_window
+  import datapath_tb_pkg::errors, datapath_tb_pkg::bad_expectation, datapath_tb_pkg::fail;
+#(
   parameter int NUM_CODERS = 4
 );
 
@@ -73,16 +75,6 @@ module tb_window #(
 
   assign slot_desc = '0;
   assign pool_dout = '0;
-
-  int unsigned errors = 0;
-  bit          bad_expectation = 1'b0;
-
-  function automatic void fail(string message);
-    errors++;
-    if (errors <= 20) begin
-      $display("FAIL: %s", message);
-    end
-  endfunction
 
   // rounds of every window, in order
   typedef struct {
